@@ -1,0 +1,308 @@
+// Expansion lane: expands one survivor into its four nearest children, with branch metrics.
+// E1 cancels the path's last four symbols from the sample by adding selected multiples of the factor
+// row. E2 ranks the six levels of each axis by distance and forms the clipped error magnitudes in rank
+// order. E3 squares them, forms the candidate branch metrics and keeps the first four in key order.
+module eq_lane (
+  input  logic                   clk,
+  input  logic                   scan_en,
+  input  logic                   e1_enable,
+  input  logic                   e2_enable,
+  input  logic                   e3_enable,
+  input  logic signed [13:0]     sample_re,
+  input  logic signed [13:0]     sample_im,
+  input  logic [7:0][14:0]       row_times1,
+  input  logic [7:0][14:0]       row_times3,
+  input  logic [7:0][14:0]       row_times5,
+  input  logic [11:0]            diagonal,
+  input  logic [13:0]            diagonal_times3,
+  input  logic [14:0]            diagonal_times5,
+  input  logic signed [15:0]     threshold_minus1,
+  input  logic signed [15:0]     threshold_minus2,
+  input  logic signed [15:0]     threshold_minus3,
+  input  logic signed [15:0]     threshold_minus4,
+  input  logic                   diagonal_zero,
+  input  logic [3:0][5:0]        history,
+  output logic [3:0][17:0]       child_branch,
+  output logic [3:0][5:0]        child_point
+);
+
+  // candidate points as (re rank, im rank): row (m,0), column (0,n), then (1,1)
+  localparam int CANDIDATES = 10;
+  localparam int RANK_RE [CANDIDATES] = '{0, 1, 2, 3, 4, 0, 0, 0, 0, 1};
+  localparam int RANK_IM [CANDIDATES] = '{0, 0, 0, 0, 0, 1, 2, 3, 4, 1};
+
+  // level index of each distance rank, by the region of the error among the thresholds k*d
+  function automatic logic [2:0] level_of_rank(input logic [3:0] region, input int rank);
+    logic [17:0] order;
+    case (region)
+      4'd0: order = {3'd5, 3'd4, 3'd3, 3'd2, 3'd1, 3'd0};
+      4'd1: order = {3'd5, 3'd4, 3'd3, 3'd2, 3'd0, 3'd1};
+      4'd2: order = {3'd5, 3'd4, 3'd3, 3'd0, 3'd2, 3'd1};
+      4'd3: order = {3'd5, 3'd4, 3'd0, 3'd3, 3'd1, 3'd2};
+      4'd4: order = {3'd5, 3'd0, 3'd4, 3'd1, 3'd3, 3'd2};
+      4'd5: order = {3'd0, 3'd5, 3'd1, 3'd4, 3'd2, 3'd3};
+      4'd6: order = {3'd0, 3'd1, 3'd5, 3'd2, 3'd4, 3'd3};
+      4'd7: order = {3'd0, 3'd1, 3'd2, 3'd5, 3'd3, 3'd4};
+      4'd8: order = {3'd0, 3'd1, 3'd2, 3'd3, 3'd5, 3'd4};
+      default: order = {3'd0, 3'd1, 3'd2, 3'd3, 3'd4, 3'd5};
+    endcase
+    return order[3*rank+:3];
+  endfunction
+
+  // one cancellation term, inverted when negative; the caller adds the carry-in
+  function automatic logic [17:0] cancel_term(input logic [1:0] select, input logic invert,
+                                              input logic [14:0] times1, input logic [14:0] times3,
+                                              input logic [14:0] times5);
+    logic [14:0] multiple;
+    case (select)
+      2'd1: multiple = times1;
+      2'd2: multiple = times3;
+      2'd3: multiple = times5;
+      default: multiple = 15'd0;
+    endcase
+    return {{3{multiple[14]}}, multiple} ^ {18{invert}};
+  endfunction
+
+  // |error| >> 2 of a negative error is (~error >> 2) + 1 exactly when the two low bits are zero
+  function automatic logic [9:0] clipped_magnitude(input logic signed [16:0] error);
+    logic [14:0] quarter;
+    if (error[16])
+      quarter = ~error[16:2] + 15'(error[1:0] == 2'b00);
+    else
+      quarter = error[16:2];
+    return (quarter[14:10] != 5'd0) ? 10'd1023 : quarter[9:0];
+  endfunction
+
+  // E1: cancellation
+  logic [17:0] cancel_re [8];
+  logic [17:0] cancel_im [8];
+  logic [7:0]  invert_re;
+  logic [7:0]  invert_im;
+  logic [17:0] error_re_full;
+  logic [17:0] error_im_full;
+  logic signed [15:0] error_re_next;
+  logic signed [15:0] error_im_next;
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      // symbol code {negative, magnitude select}, re in [5:3], im in [2:0]
+      invert_re[2*j] = ~history[j][5];
+      cancel_re[2*j] = cancel_term(history[j][4:3], invert_re[2*j], row_times1[2*j], row_times3[2*j], row_times5[2*j]);
+      invert_re[2*j+1] = history[j][2];
+      cancel_re[2*j+1] = cancel_term(history[j][1:0], invert_re[2*j+1], row_times1[2*j+1], row_times3[2*j+1], row_times5[2*j+1]);
+      invert_im[2*j] = ~history[j][2];
+      cancel_im[2*j] = cancel_term(history[j][1:0], invert_im[2*j], row_times1[2*j], row_times3[2*j], row_times5[2*j]);
+      invert_im[2*j+1] = ~history[j][5];
+      cancel_im[2*j+1] = cancel_term(history[j][4:3], invert_im[2*j+1], row_times1[2*j+1], row_times3[2*j+1], row_times5[2*j+1]);
+    end
+  end
+
+  // Carry-save tree of the nine terms, with the eight inverted terms' carry-ins in the free low bits
+  function automatic logic [35:0] compress(input logic [17:0] a, input logic [17:0] b, input logic [17:0] c,
+                                           input logic carry_in);
+    logic [16:0] majority;
+    majority = (a[16:0] & b[16:0]) | (a[16:0] & c[16:0]) | (b[16:0] & c[16:0]);
+    return {a ^ b ^ c, majority[16:0], carry_in};
+  endfunction
+
+  function automatic logic [17:0] cancel_sum(input logic [17:0] sample, input logic [17:0] term [8],
+                                             input logic [7:0] carry_in);
+    logic [35:0] level1a;
+    logic [35:0] level1b;
+    logic [35:0] level1c;
+    logic [35:0] level2a;
+    logic [35:0] level2b;
+    logic [35:0] level3;
+    logic [35:0] level4;
+    level1a = compress(sample, term[0], term[1], carry_in[0]);
+    level1b = compress(term[2], term[3], term[4], carry_in[1]);
+    level1c = compress(term[5], term[6], term[7], carry_in[2]);
+    level2a = compress(level1a[35:18], level1a[17:0], level1b[35:18], carry_in[3]);
+    level2b = compress(level1b[17:0], level1c[35:18], level1c[17:0], carry_in[4]);
+    level3 = compress(level2a[35:18], level2a[17:0], level2b[35:18], carry_in[5]);
+    level4 = compress(level3[35:18], level3[17:0], level2b[17:0], carry_in[6]);
+    return level4[35:18] + level4[17:0] + 18'(carry_in[7]);
+  endfunction
+
+  assign error_re_full = cancel_sum({{4{sample_re[13]}}, sample_re}, cancel_re, invert_re);
+  assign error_im_full = cancel_sum({{4{sample_im[13]}}, sample_im}, cancel_im, invert_im);
+
+  // Clipping to 16 bits changes no rank or magnitude, because every threshold and level is within 20475.
+  always_comb begin
+    if (error_re_full[17:15] == 3'b000 || error_re_full[17:15] == 3'b111)
+      error_re_next = error_re_full[15:0];
+    else
+      error_re_next = error_re_full[17] ? 16'sh8000 : 16'sh7fff;
+    if (error_im_full[17:15] == 3'b000 || error_im_full[17:15] == 3'b111)
+      error_im_next = error_im_full[15:0];
+    else
+      error_im_next = error_im_full[17] ? 16'sh8000 : 16'sh7fff;
+  end
+
+  logic e1_clk;
+  logic signed [15:0] error_re;
+  logic signed [15:0] error_im;
+
+  eq_clock_gate u_e1_gate (
+    .clk         (clk),
+    .enable      (e1_enable),
+    .test_enable (scan_en),
+    .gated_clk   (e1_clk)
+  );
+
+  always_ff @(posedge e1_clk) begin
+    error_re <= error_re_next;
+    error_im <= error_im_next;
+  end
+
+  // E2: level errors, ranks and magnitudes by rank
+  logic [1:0][4:0][9:0] magnitude_next;
+  logic [1:0][3:0]      region_next;
+
+  always_comb begin
+    logic signed [15:0] error;
+    logic signed [16:0] level_error [6];
+    logic [9:0]         level_magnitude [6];
+    logic [8:0]         above;
+    logic [2:0]         level;
+    for (int axis = 0; axis < 2; axis++) begin
+      error = (axis == 0) ? error_re : error_im;
+      level_error[0] = 17'(error) + 17'(diagonal_times5);
+      level_error[1] = 17'(error) + 17'(diagonal_times3);
+      level_error[2] = 17'(error) + 17'(diagonal);
+      level_error[3] = 17'(error) - 17'(diagonal);
+      level_error[4] = 17'(error) - 17'(diagonal_times3);
+      level_error[5] = 17'(error) - 17'(diagonal_times5);
+      for (int a = 0; a < 6; a++)
+        level_magnitude[a] = clipped_magnitude(level_error[a]);
+
+      // above[k+4] = error > k*d; all clear for d = 0, where every level ties and the lower wins
+      above[0] = error > threshold_minus4;
+      above[1] = error > threshold_minus3;
+      above[2] = error > threshold_minus2;
+      above[3] = error > threshold_minus1;
+      above[4] = error > 16'sd0;
+      above[5] = error > $signed({4'b0000, diagonal});
+      above[6] = error > $signed({3'b000, diagonal, 1'b0});
+      above[7] = error > $signed({2'b00, diagonal_times3});
+      above[8] = error > $signed({2'b00, diagonal, 2'b00});
+      if (diagonal_zero)
+        above = 9'd0;
+      region_next[axis] = 4'($countones(above));
+
+      for (int m = 0; m < 5; m++) begin
+        level = level_of_rank(region_next[axis], m);
+        magnitude_next[axis][m] = level_magnitude[level];
+      end
+    end
+  end
+
+  logic e2_clk;
+  logic [1:0][4:0][9:0] magnitude;
+  logic [1:0][3:0]      region;
+
+  eq_clock_gate u_e2_gate (
+    .clk         (clk),
+    .enable      (e2_enable),
+    .test_enable (scan_en),
+    .gated_clk   (e2_clk)
+  );
+
+  always_ff @(posedge e2_clk) begin
+    magnitude <= magnitude_next;
+    region <= region_next;
+  end
+
+  // E3: squares and candidate branch metrics
+  logic [1:0][4:0][19:0] square;
+  logic [CANDIDATES-1:0][17:0] branch;
+  logic [CANDIDATES-1:0][5:0]  point;
+  logic [CANDIDATES-1:0]       point_valid;
+
+  // the branch metric is the quarter of the sum, so its two low bits are dropped
+  /* verilator lint_off UNUSEDSIGNAL */
+  always_comb begin
+    logic [20:0] sum;
+    logic [2:0]  level_re;
+    logic [2:0]  level_im;
+    for (int axis = 0; axis < 2; axis++)
+      for (int m = 0; m < 5; m++)
+        square[axis][m] = magnitude[axis][m] * magnitude[axis][m];
+    for (int c = 0; c < CANDIDATES; c++) begin
+      sum = 21'(square[0][RANK_RE[c]]) + 21'(square[1][RANK_IM[c]]);
+      branch[c] = sum[20] ? 18'h3ffff : sum[19:2];
+      level_re = level_of_rank(region[0], RANK_RE[c]);
+      level_im = level_of_rank(region[1], RANK_IM[c]);
+      point[c] = {level_re, level_im};
+      // the cross constellation has no corner points
+      point_valid[c] = !((level_re == 3'd0 || level_re == 3'd5) && (level_im == 3'd0 || level_im == 3'd5));
+    end
+  end
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // Order by key (branch, m+n, n). A point that is no further on either axis always comes first, so
+  // only the pairs that neither dominates need a comparator.
+  logic [CANDIDATES-1:0][CANDIDATES-1:0] precedes;
+
+  always_comb begin
+    for (int x = 0; x < CANDIDATES; x++) begin
+      for (int y = 0; y < CANDIDATES; y++) begin
+        if (x == y)
+          precedes[x][y] = 1'b0;
+        else if (RANK_RE[x] <= RANK_RE[y] && RANK_IM[x] <= RANK_IM[y])
+          precedes[x][y] = 1'b1;
+        else if (RANK_RE[y] <= RANK_RE[x] && RANK_IM[y] <= RANK_IM[x])
+          precedes[x][y] = 1'b0;
+        else if (x < y) begin
+          if (RANK_RE[x] + RANK_IM[x] < RANK_RE[y] + RANK_IM[y]
+              || (RANK_RE[x] + RANK_IM[x] == RANK_RE[y] + RANK_IM[y] && RANK_IM[x] < RANK_IM[y]))
+            precedes[x][y] = branch[x] <= branch[y];
+          else
+            precedes[x][y] = branch[x] < branch[y];
+        end
+        else
+          precedes[x][y] = 1'b0;
+      end
+    end
+    for (int x = 0; x < CANDIDATES; x++)
+      for (int y = 0; y < x; y++)
+        if (!(RANK_RE[x] <= RANK_RE[y] && RANK_IM[x] <= RANK_IM[y])
+            && !(RANK_RE[y] <= RANK_RE[x] && RANK_IM[y] <= RANK_IM[x]))
+          precedes[x][y] = !precedes[y][x];
+  end
+
+  logic [3:0][17:0] child_branch_next;
+  logic [3:0][5:0]  child_point_next;
+
+  always_comb begin
+    logic [3:0] place;
+    child_branch_next = '0;
+    child_point_next = '0;
+    for (int y = 0; y < CANDIDATES; y++) begin
+      place = 4'd0;
+      for (int x = 0; x < CANDIDATES; x++)
+        place = place + 4'(point_valid[x] && precedes[x][y]);
+      for (int c = 0; c < 4; c++) begin
+        if (point_valid[y] && place == 4'(c)) begin
+          child_branch_next[c] = child_branch_next[c] | branch[y];
+          child_point_next[c] = child_point_next[c] | point[y];
+        end
+      end
+    end
+  end
+
+  logic e3_clk;
+
+  eq_clock_gate u_e3_gate (
+    .clk         (clk),
+    .enable      (e3_enable),
+    .test_enable (scan_en),
+    .gated_clk   (e3_clk)
+  );
+
+  always_ff @(posedge e3_clk) begin
+    child_branch <= child_branch_next;
+    child_point <= child_point_next;
+  end
+
+endmodule
