@@ -15,7 +15,6 @@ export THREADS
 
 RTL_FILES ?= rtl/eq_pkg.sv $(filter-out rtl/eq_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FUNC_SDC := constraints/greenshank_eq.func.sdc
-SHIFT_SDC := constraints/greenshank_eq.shift.sdc
 FLOW_CONFIG := flow/config.mk
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -43,7 +42,7 @@ endef
 
 .PHONY: synth floorplan scan pdn place check-floorplan clean FORCE
 
-SYNTH_INPUTS = $(RTL_FILES) $(FUNC_SDC) $(FLOW_CONFIG)
+SYNTH_INPUTS = $(RTL_FILES) $(FUNC_SDC) $(FLOW_CONFIG) flow/synth_report.tcl
 SYNTH_SETTINGS = threads=$(THREADS) flow=$(FLOW_HOME) rtl=$(RTL_FILES)
 $(BUILD)/stamps/synth: FORCE
 	$(call stamp,$@,$(SYNTH_INPUTS),$(SYNTH_SETTINGS))
@@ -77,10 +76,11 @@ $(BUILD)/4_pdn.odb: $(BUILD)/3_scan.odb $(BUILD)/stamps/pdn
 	$(STAGE) flow/pdn.tcl 2>&1 | tee $(BUILD)/logs/4_pdn.log
 
 $(BUILD)/stamps/place: FORCE
-	$(call stamp,$@,flow/place.tcl $(STAGE_COMMON),threads=$(THREADS))
+	$(call stamp,$@,flow/place.tcl flow/place_report.tcl $(STAGE_COMMON),threads=$(THREADS))
 
 $(BUILD)/5_place.odb: $(BUILD)/4_pdn.odb $(BUILD)/stamps/place
 	$(STAGE) flow/place.tcl 2>&1 | tee $(BUILD)/logs/5_place.log
+	$(STAGE) flow/place_report.tcl 2>&1 | tee $(BUILD)/logs/5_place_report.log
 
 floorplan: $(BUILD)/2_floorplan.odb
 scan: $(BUILD)/3_scan.odb

@@ -1,7 +1,8 @@
 // Expansion lane: expands one survivor into its four nearest children, with branch metrics.
 // E1 cancels the path's last four symbols from the sample by adding selected multiples of the factor
 // row. E2 ranks the six levels of each axis by distance and forms the clipped error magnitudes in rank
-// order. E3 squares them, forms the candidate branch metrics and keeps the first four in key order.
+// order. E3 squares them, forms the candidate branch metrics and finds each candidate's place in key
+// order. The first four are picked from the E3 registers during the sorter's cycles.
 module eq_lane (
   input  logic                   clk,
   input  logic                   scan_en,
@@ -30,6 +31,11 @@ module eq_lane (
   localparam int CANDIDATES = 10;
   localparam int RANK_RE [CANDIDATES] = '{0, 1, 2, 3, 4, 0, 0, 0, 0, 1};
   localparam int RANK_IM [CANDIDATES] = '{0, 0, 0, 0, 0, 1, 2, 3, 4, 1};
+
+  // Least place of each candidate: the fewest valid points that dominate it, over every pair of regions.
+  // (0,0) dominates all others, so it is only ever child 0.
+  localparam int LEAST_PLACE [CANDIDATES] = '{0, 0, 1, 2, 3, 0, 1, 2, 3, 2};
+  localparam int MOST_PLACE [CANDIDATES] = '{0, 3, 3, 3, 3, 3, 3, 3, 3, 3};
 
   // level index of each distance rank, by the region of the error among the thresholds k*d
   function automatic logic [2:0] level_of_rank(input logic [3:0] region, input int rank);
@@ -64,13 +70,13 @@ module eq_lane (
   endfunction
 
   // |error| >> 2 of a negative error is (~error >> 2) + 1 exactly when the two low bits are zero
-  function automatic logic [9:0] clipped_magnitude(input logic signed [16:0] error);
-    logic [14:0] quarter;
-    if (error[16])
-      quarter = ~error[16:2] + 15'(error[1:0] == 2'b00);
+  function automatic logic [9:0] clipped_magnitude(input logic signed [18:0] error);
+    logic [16:0] quarter;
+    if (error[18])
+      quarter = ~error[18:2] + 17'(error[1:0] == 2'b00);
     else
-      quarter = error[16:2];
-    return (quarter[14:10] != 5'd0) ? 10'd1023 : quarter[9:0];
+      quarter = error[18:2];
+    return (quarter[16:10] != 7'd0) ? 10'd1023 : quarter[9:0];
   endfunction
 
   // E1: cancellation
@@ -80,20 +86,22 @@ module eq_lane (
   logic [7:0]  invert_im;
   logic [17:0] error_re_full;
   logic [17:0] error_im_full;
-  logic signed [15:0] error_re_next;
-  logic signed [15:0] error_im_next;
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
       // symbol code {negative, magnitude select}, re in [5:3], im in [2:0]
       invert_re[2*j] = ~history[j][5];
-      cancel_re[2*j] = cancel_term(history[j][4:3], invert_re[2*j], row_times1[2*j], row_times3[2*j], row_times5[2*j]);
+      cancel_re[2*j] = cancel_term(history[j][4:3], invert_re[2*j],
+                                   row_times1[2*j], row_times3[2*j], row_times5[2*j]);
       invert_re[2*j+1] = history[j][2];
-      cancel_re[2*j+1] = cancel_term(history[j][1:0], invert_re[2*j+1], row_times1[2*j+1], row_times3[2*j+1], row_times5[2*j+1]);
+      cancel_re[2*j+1] = cancel_term(history[j][1:0], invert_re[2*j+1],
+                                     row_times1[2*j+1], row_times3[2*j+1], row_times5[2*j+1]);
       invert_im[2*j] = ~history[j][2];
-      cancel_im[2*j] = cancel_term(history[j][1:0], invert_im[2*j], row_times1[2*j], row_times3[2*j], row_times5[2*j]);
+      cancel_im[2*j] = cancel_term(history[j][1:0], invert_im[2*j],
+                                   row_times1[2*j], row_times3[2*j], row_times5[2*j]);
       invert_im[2*j+1] = ~history[j][5];
-      cancel_im[2*j+1] = cancel_term(history[j][4:3], invert_im[2*j+1], row_times1[2*j+1], row_times3[2*j+1], row_times5[2*j+1]);
+      cancel_im[2*j+1] = cancel_term(history[j][4:3], invert_im[2*j+1],
+                                     row_times1[2*j+1], row_times3[2*j+1], row_times5[2*j+1]);
     end
   end
 
@@ -127,21 +135,9 @@ module eq_lane (
   assign error_re_full = cancel_sum({{4{sample_re[13]}}, sample_re}, cancel_re, invert_re);
   assign error_im_full = cancel_sum({{4{sample_im[13]}}, sample_im}, cancel_im, invert_im);
 
-  // Clipping to 16 bits changes no rank or magnitude, because every threshold and level is within 20475.
-  always_comb begin
-    if (error_re_full[17:15] == 3'b000 || error_re_full[17:15] == 3'b111)
-      error_re_next = error_re_full[15:0];
-    else
-      error_re_next = error_re_full[17] ? 16'sh8000 : 16'sh7fff;
-    if (error_im_full[17:15] == 3'b000 || error_im_full[17:15] == 3'b111)
-      error_im_next = error_im_full[15:0];
-    else
-      error_im_next = error_im_full[17] ? 16'sh8000 : 16'sh7fff;
-  end
-
   logic e1_clk;
-  logic signed [15:0] error_re;
-  logic signed [15:0] error_im;
+  logic signed [17:0] error_re;
+  logic signed [17:0] error_im;
 
   eq_clock_gate u_e1_gate (
     .clk         (clk),
@@ -151,8 +147,8 @@ module eq_lane (
   );
 
   always_ff @(posedge e1_clk) begin
-    error_re <= error_re_next;
-    error_im <= error_im_next;
+    error_re <= error_re_full;
+    error_im <= error_im_full;
   end
 
   // E2: level errors, ranks and magnitudes by rank
@@ -160,35 +156,37 @@ module eq_lane (
   logic [1:0][3:0]      region_next;
 
   always_comb begin
-    logic signed [15:0] error;
-    logic signed [16:0] level_error [6];
+    logic signed [17:0] error;
+    logic signed [18:0] level_error [6];
     logic [9:0]         level_magnitude [6];
     logic [8:0]         above;
     logic [2:0]         level;
     for (int axis = 0; axis < 2; axis++) begin
       error = (axis == 0) ? error_re : error_im;
-      level_error[0] = 17'(error) + 17'(diagonal_times5);
-      level_error[1] = 17'(error) + 17'(diagonal_times3);
-      level_error[2] = 17'(error) + 17'(diagonal);
-      level_error[3] = 17'(error) - 17'(diagonal);
-      level_error[4] = 17'(error) - 17'(diagonal_times3);
-      level_error[5] = 17'(error) - 17'(diagonal_times5);
+      level_error[0] = 19'(error) + 19'(diagonal_times5);
+      level_error[1] = 19'(error) + 19'(diagonal_times3);
+      level_error[2] = 19'(error) + 19'(diagonal);
+      level_error[3] = 19'(error) - 19'(diagonal);
+      level_error[4] = 19'(error) - 19'(diagonal_times3);
+      level_error[5] = 19'(error) - 19'(diagonal_times5);
       for (int a = 0; a < 6; a++)
         level_magnitude[a] = clipped_magnitude(level_error[a]);
 
       // above[k+4] = error > k*d; all clear for d = 0, where every level ties and the lower wins
-      above[0] = error > threshold_minus4;
-      above[1] = error > threshold_minus3;
-      above[2] = error > threshold_minus2;
-      above[3] = error > threshold_minus1;
-      above[4] = error > 16'sd0;
-      above[5] = error > $signed({4'b0000, diagonal});
-      above[6] = error > $signed({3'b000, diagonal, 1'b0});
-      above[7] = error > $signed({2'b00, diagonal_times3});
-      above[8] = error > $signed({2'b00, diagonal, 2'b00});
+      above[0] = error > 18'(threshold_minus4);
+      above[1] = error > 18'(threshold_minus3);
+      above[2] = error > 18'(threshold_minus2);
+      above[3] = error > 18'(threshold_minus1);
+      above[4] = error > 18'sd0;
+      above[5] = error > $signed({6'b000000, diagonal});
+      above[6] = error > $signed({5'b00000, diagonal, 1'b0});
+      above[7] = error > $signed({4'b0000, diagonal_times3});
+      above[8] = error > $signed({4'b0000, diagonal, 2'b00});
       if (diagonal_zero)
         above = 9'd0;
-      region_next[axis] = 4'($countones(above));
+      region_next[axis] = 4'd0;
+      for (int k = 0; k < 9; k++)
+        region_next[axis] = region_next[axis] + 4'(above[k]);
 
       for (int m = 0; m < 5; m++) begin
         level = level_of_rank(region_next[axis], m);
@@ -213,85 +211,88 @@ module eq_lane (
     region <= region_next;
   end
 
-  // E3: squares and candidate branch metrics
-  logic [1:0][4:0][19:0] square;
-  logic [CANDIDATES-1:0][17:0] branch;
-  logic [CANDIDATES-1:0][5:0]  point;
-  logic [CANDIDATES-1:0]       point_valid;
+  // Square as the sum of its 55 partial products: row i is x[i] * (2^(2i) + the higher bits at 2i+2).
+  function automatic logic [19:0] square_of(input logic [9:0] x);
+    logic [19:0] row [10];
+    for (int i = 0; i < 10; i++)
+      row[i] = x[i] ? ((20'(x >> (i + 1)) << (2 * i + 2)) | (20'd1 << (2 * i))) : 20'd0;
+    return row[0] + row[1] + row[2] + row[3] + row[4] + row[5] + row[6] + row[7] + row[8] + row[9];
+  endfunction
+
+  // E3: squares, candidate branch metrics and their order
+  logic [1:0][4:0][19:0]       square;
+  logic [CANDIDATES-1:0][17:0] branch_next;
 
   // the branch metric is the quarter of the sum, so its two low bits are dropped
   /* verilator lint_off UNUSEDSIGNAL */
   always_comb begin
     logic [20:0] sum;
-    logic [2:0]  level_re;
-    logic [2:0]  level_im;
     for (int axis = 0; axis < 2; axis++)
       for (int m = 0; m < 5; m++)
-        square[axis][m] = magnitude[axis][m] * magnitude[axis][m];
+        square[axis][m] = square_of(magnitude[axis][m]);
     for (int c = 0; c < CANDIDATES; c++) begin
       sum = 21'(square[0][RANK_RE[c]]) + 21'(square[1][RANK_IM[c]]);
-      branch[c] = sum[20] ? 18'h3ffff : sum[19:2];
-      level_re = level_of_rank(region[0], RANK_RE[c]);
-      level_im = level_of_rank(region[1], RANK_IM[c]);
-      point[c] = {level_re, level_im};
-      // the cross constellation has no corner points
-      point_valid[c] = !((level_re == 3'd0 || level_re == 3'd5) && (level_im == 3'd0 || level_im == 3'd5));
+      branch_next[c] = sum[20] ? 18'h3ffff : sum[19:2];
     end
   end
   /* verilator lint_on UNUSEDSIGNAL */
 
   // Order by key (branch, m+n, n). A point that is no further on either axis always comes first, so
   // only the pairs that neither dominates need a comparator.
-  logic [CANDIDATES-1:0][CANDIDATES-1:0] precedes;
+  logic [CANDIDATES-1:0][CANDIDATES-1:0] precedes_next;
 
   always_comb begin
     for (int x = 0; x < CANDIDATES; x++) begin
       for (int y = 0; y < CANDIDATES; y++) begin
         if (x == y)
-          precedes[x][y] = 1'b0;
+          precedes_next[x][y] = 1'b0;
         else if (RANK_RE[x] <= RANK_RE[y] && RANK_IM[x] <= RANK_IM[y])
-          precedes[x][y] = 1'b1;
+          precedes_next[x][y] = 1'b1;
         else if (RANK_RE[y] <= RANK_RE[x] && RANK_IM[y] <= RANK_IM[x])
-          precedes[x][y] = 1'b0;
+          precedes_next[x][y] = 1'b0;
         else if (x < y) begin
           if (RANK_RE[x] + RANK_IM[x] < RANK_RE[y] + RANK_IM[y]
               || (RANK_RE[x] + RANK_IM[x] == RANK_RE[y] + RANK_IM[y] && RANK_IM[x] < RANK_IM[y]))
-            precedes[x][y] = branch[x] <= branch[y];
+            precedes_next[x][y] = branch_next[x] <= branch_next[y];
           else
-            precedes[x][y] = branch[x] < branch[y];
+            precedes_next[x][y] = branch_next[x] < branch_next[y];
         end
         else
-          precedes[x][y] = 1'b0;
+          precedes_next[x][y] = 1'b0;
       end
     end
     for (int x = 0; x < CANDIDATES; x++)
       for (int y = 0; y < x; y++)
         if (!(RANK_RE[x] <= RANK_RE[y] && RANK_IM[x] <= RANK_IM[y])
             && !(RANK_RE[y] <= RANK_RE[x] && RANK_IM[y] <= RANK_IM[x]))
-          precedes[x][y] = !precedes[y][x];
+          precedes_next[x][y] = !precedes_next[y][x];
   end
 
-  logic [3:0][17:0] child_branch_next;
-  logic [3:0][5:0]  child_point_next;
+  // place of each candidate among the valid ones
+  logic [CANDIDATES-1:0]      valid_next;
+  logic [CANDIDATES-1:0][3:0] place_next;
 
   always_comb begin
-    logic [3:0] place;
-    child_branch_next = '0;
-    child_point_next = '0;
+    logic [2:0] level_re;
+    logic [2:0] level_im;
+    for (int c = 0; c < CANDIDATES; c++) begin
+      level_re = level_of_rank(region[0], RANK_RE[c]);
+      level_im = level_of_rank(region[1], RANK_IM[c]);
+      // the cross constellation has no corner points
+      valid_next[c] = !((level_re == 3'd0 || level_re == 3'd5) && (level_im == 3'd0 || level_im == 3'd5));
+    end
     for (int y = 0; y < CANDIDATES; y++) begin
-      place = 4'd0;
+      place_next[y] = 4'd0;
       for (int x = 0; x < CANDIDATES; x++)
-        place = place + 4'(point_valid[x] && precedes[x][y]);
-      for (int c = 0; c < 4; c++) begin
-        if (point_valid[y] && place == 4'(c)) begin
-          child_branch_next[c] = child_branch_next[c] | branch[y];
-          child_point_next[c] = child_point_next[c] | point[y];
-        end
-      end
+        place_next[y] = place_next[y] + 4'(valid_next[x] && precedes_next[x][y]);
     end
   end
 
   logic e3_clk;
+  logic [CANDIDATES-1:0][17:0] branch;
+  logic [CANDIDATES-1:0][3:0]  place;
+  logic [CANDIDATES-1:0]       point_valid;
+  logic [1:0][3:0]             candidate_region;
 
   eq_clock_gate u_e3_gate (
     .clk         (clk),
@@ -301,8 +302,34 @@ module eq_lane (
   );
 
   always_ff @(posedge e3_clk) begin
-    child_branch <= child_branch_next;
-    child_point <= child_point_next;
+    branch <= branch_next;
+    place <= place_next;
+    point_valid <= valid_next;
+    candidate_region <= region;
+  end
+
+  // The E3 registers hold through the slot's S1 and S2, so the first four in key order are picked
+  // here, in the sorter's cycles.
+  logic [CANDIDATES-1:0][5:0] point;
+
+  always_comb begin
+    for (int c = 0; c < CANDIDATES; c++) begin
+      point[c][5:3] = level_of_rank(candidate_region[0], RANK_RE[c]);
+      point[c][2:0] = level_of_rank(candidate_region[1], RANK_IM[c]);
+    end
+  end
+
+  always_comb begin
+    child_branch = '0;
+    child_point = '0;
+    for (int y = 0; y < CANDIDATES; y++) begin
+      for (int c = 0; c < 4; c++) begin
+        if (c >= LEAST_PLACE[y] && c <= MOST_PLACE[y] && point_valid[y] && place[y] == 4'(c)) begin
+          child_branch[c] = child_branch[c] | branch[y];
+          child_point[c] = child_point[c] | point[y];
+        end
+      end
+    end
   end
 
 endmodule

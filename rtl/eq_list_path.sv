@@ -1,8 +1,7 @@
-// List path: holding registers, candidate-list buffer, LLR unit and LLR buffer.
 // At each block end the tree's final list is copied into the holding register of its burst slot.
 // The list writer drains the holding registers into the two list macros in turn, while the LLR unit
-// reads the other macro, turns the list into eight LLR words and writes them into the LLR buffer.
-// None of it is stalled, and a slot's holding register is always empty again before its next block end.
+// reads the other macro and writes the block's eight LLR words into the LLR buffer. Nothing here is
+// stalled, and a slot's holding register is always empty again before the slot's next block end.
 module eq_list_path
   import eq_pkg::*;
 #(

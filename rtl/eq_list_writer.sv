@@ -1,7 +1,6 @@
 // Drains the two holding registers into the candidate-list macros, one entry a cycle.
-// Lists go into the two macros in turn, the older holding register first, and a macro is written only
-// while the LLR unit does not own it. A macro stays full from its last write until the LLR unit has
-// issued its last read, which it signals with list_release.
+// Lists go into the two macros in turn, and a macro is written only while the LLR unit does not own it.
+// A macro stays full from its last write until the LLR unit has issued its last read (list_release).
 module eq_list_writer
   import eq_pkg::*;
 #(
@@ -24,9 +23,9 @@ module eq_list_writer
 );
 
   localparam logic [3:0] LAST_ENTRY = 4'(LIST_SIZE - 1);
+  localparam logic [2*LIST_SIZE-1:0] FIRST_ENTRY = 1;
 
   logic [1:0]             pending;
-  logic                   last_loaded;
   logic                   writing;
   logic                   write_slot;
   logic [3:0]             write_index;
@@ -39,6 +38,8 @@ module eq_list_writer
   logic                   start_slot;
   logic [1:0]             info_load;
   logic [1:0]             info_clock;
+  logic [2*LIST_SIZE-1:0] write_select;
+  logic [2*LIST_SIZE*ENTRY_WIDTH-1:0] all_entries;
   logic [ENTRY_WIDTH-1:0] entry;
 
   // slot selection
@@ -48,32 +49,30 @@ module eq_list_writer
   assign next_pointer = write_pointer ^ write_last;
   assign start = (~writing | write_last) & (|waiting) & ~list_full[next_pointer];
 
-  // With both slots waiting, the one loaded last is the younger.
-  assign start_slot = (&waiting) ? ~last_loaded : waiting[1];
+  // Both slots wait at once only if a list macro is still full at a block end, which the timing rules
+  // out, so a fixed order is enough.
+  assign start_slot = ~waiting[0];
 
   // holding register state
   for (genvar s = 0; s < 2; s++) begin : g_pending
+    logic pending_q;
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        pending[s] <= 1'b0;
+        pending_q <= 1'b0;
       end else if (hold_load[s]) begin
-        pending[s] <= 1'b1;
+        pending_q <= 1'b1;
       end else if (write_last && write_slot == 1'(s)) begin
-        pending[s] <= 1'b0;
+        pending_q <= 1'b0;
       end
     end
 
-    // A block end may meet the last write of the same slot, because that entry is read before the load.
+    assign pending[s] = pending_q;
+
+    // A slot's block end may meet the last write of its previous list, because that entry leaves the
+    // register in the same edge as the load.
     hold_overflow : assert property (@(posedge clk)
       !hold_load[s] || !pending[s] || (write_last && write_slot == 1'(s)));
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      last_loaded <= 1'b0;
-    end else if (|hold_load) begin
-      last_loaded <= hold_load[1];
-    end
   end
 
   // write sequence
@@ -97,12 +96,25 @@ module eq_list_writer
     end
   end
 
+  // One select bit per holding register entry, slot 0 first, so that no flop drives the whole mux.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_select <= '0;
+    end else if (start) begin
+      write_select <= start_slot ? FIRST_ENTRY << LIST_SIZE : FIRST_ENTRY;
+    end else if (write_last) begin
+      write_select <= '0;
+    end else if (writing) begin
+      write_select <= write_select << 1;
+    end
+  end
+
+  assign all_entries = hold_list;
+
   always_comb begin
     entry = '0;
-    for (int j = 0; j < LIST_SIZE; j++) begin
-      if (write_index == 4'(j)) begin
-        entry = hold_list[write_slot][j*ENTRY_WIDTH +: ENTRY_WIDTH];
-      end
+    for (int i = 0; i < 2 * LIST_SIZE; i++) begin
+      entry = entry | ({ENTRY_WIDTH{write_select[i]}} & all_entries[i*ENTRY_WIDTH +: ENTRY_WIDTH]);
     end
   end
 
@@ -111,18 +123,23 @@ module eq_list_writer
 
   // list macro state
   for (genvar m = 0; m < 2; m++) begin : g_macro
+    logic        full_q;
+    logic [15:0] info_q;
+
     assign list_write_enable[m] = writing & (write_pointer == 1'(m));
     assign info_load[m] = write_last & (write_pointer == 1'(m));
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        list_full[m] <= 1'b0;
+        full_q <= 1'b0;
       end else if (info_load[m]) begin
-        list_full[m] <= 1'b1;
+        full_q <= 1'b1;
       end else if (list_release[m]) begin
-        list_full[m] <= 1'b0;
+        full_q <= 1'b0;
       end
     end
+
+    assign list_full[m] = full_q;
 
     eq_clock_gate u_info_gate (
       .clk         (clk),
@@ -130,8 +147,6 @@ module eq_list_writer
       .test_enable (scan_en),
       .gated_clk   (info_clock[m])
     );
-
-    logic [15:0] info_q;
 
     always_ff @(posedge info_clock[m]) begin
       info_q <= hold_info[write_slot];

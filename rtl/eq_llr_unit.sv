@@ -27,6 +27,7 @@ module eq_llr_unit
 );
 
   localparam logic [3:0] LAST_ENTRY = 4'(LIST_SIZE - 1);
+  localparam logic [2*LEVELS_PER_BLOCK-1:0] FIRST_POSITION = 1;
 
   logic                            reading;
   logic [3:0]                      read_index;
@@ -36,6 +37,7 @@ module eq_llr_unit
   logic                            next_macro;
   logic                            next_bank;
   logic                            read_start;
+  logic [15:0]                     next_info;
 
   logic [1:0]                      bank_busy;
   logic [1:0]                      bank_ready;
@@ -83,6 +85,11 @@ module eq_llr_unit
   logic                            position_last;
   logic                            next_position_bank;
   logic                            position_start;
+  logic [1:0][LEVELS_PER_BLOCK-1:0] position_select;
+  logic                            select_valid;
+  logic [2:0]                      select_position;
+  logic                            select_bank;
+  logic                            select_clock;
   logic [LIST_SIZE*LABEL_WIDTH-1:0] column;
   logic [(LIST_SIZE-1)*5-1:0]      distance;
   logic [31:0]                     word;
@@ -122,40 +129,55 @@ module eq_llr_unit
   assign list_read_address = {2'b00, read_index};
 
   // bank ownership and block settings
+  assign next_info = list_info[next_macro];
+
   for (genvar b = 0; b < 2; b++) begin : g_bank_state
-    logic info_load;
+    logic       info_load;
+    logic       busy;
+    logic       ready;
+    logic [1:0] region;
+    logic [5:0] base;
+    logic [3:0] block_scale;
+    logic [4:0] block_clip;
 
     assign info_load = read_start & (next_bank == 1'(b));
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        bank_busy[b] <= 1'b0;
+        busy <= 1'b0;
       end else if (info_load) begin
-        bank_busy[b] <= 1'b1;
+        busy <= 1'b1;
       end else if (position_last && position_pointer == 1'(b)) begin
-        bank_busy[b] <= 1'b0;
+        busy <= 1'b0;
       end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        bank_ready[b] <= 1'b0;
+        ready <= 1'b0;
       end else if (difference_valid && difference_bank == 1'(b) && difference_index == LAST_ENTRY) begin
-        bank_ready[b] <= 1'b1;
+        ready <= 1'b1;
       end else if (position_last && position_pointer == 1'(b)) begin
-        bank_ready[b] <= 1'b0;
+        ready <= 1'b0;
       end
     end
 
     // info is {region, block, scale, clip}; a word's address is region * 160 + block * 8 + position
     always_ff @(posedge clk) begin
       if (info_load) begin
-        bank_region[b] <= list_info[next_macro][15:14];
-        bank_base[b] <= 6'(list_info[next_macro][15:14] * (REGION_STRIDE / LEVELS_PER_BLOCK)) + {1'b0, list_info[next_macro][13:9]};
-        bank_scale[b] <= list_info[next_macro][8:5];
-        bank_clip[b] <= list_info[next_macro][4:0];
+        region <= next_info[15:14];
+        base <= 6'(next_info[15:14] * (REGION_STRIDE / LEVELS_PER_BLOCK)) + {1'b0, next_info[13:9]};
+        block_scale <= next_info[8:5];
+        block_clip <= next_info[4:0];
       end
     end
+
+    assign bank_busy[b] = busy;
+    assign bank_ready[b] = ready;
+    assign bank_region[b] = region;
+    assign bank_base[b] = base;
+    assign bank_scale[b] = block_scale;
+    assign bank_clip[b] = block_clip;
   end
 
   // read pipeline: macro output, capture register, distance register
@@ -243,15 +265,15 @@ module eq_llr_unit
     eq_llr_bank #(
       .LIST_SIZE (LIST_SIZE)
     ) u_bank (
-      .clk            (clk),
-      .scan_en        (scan_en),
-      .label_write    (label_write[b]),
-      .label_data     (capture[ENTRY_WIDTH-1:METRIC_WIDTH]),
-      .distance_write (distance_write[b]),
-      .distance_data  (distance_data),
-      .position       (position),
-      .column         (bank_column[b]),
-      .distance       (bank_distance[b])
+      .clk             (clk),
+      .scan_en         (scan_en),
+      .label_write     (label_write[b]),
+      .label_data      (capture[ENTRY_WIDTH-1:METRIC_WIDTH]),
+      .distance_write  (distance_write[b]),
+      .distance_data   (distance_data),
+      .position_select (position_select[b]),
+      .column          (bank_column[b]),
+      .distance        (bank_distance[b])
     );
   end
 
@@ -278,8 +300,46 @@ module eq_llr_unit
     end
   end
 
-  assign column = bank_column[position_pointer];
-  assign distance = bank_distance[position_pointer];
+  // One select bit per bank and position keeps the fanout of each select flop to one column of one bank.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      position_select <= '0;
+    end else if (position_start) begin
+      position_select <= next_position_bank ? FIRST_POSITION << LEVELS_PER_BLOCK : FIRST_POSITION;
+    end else if (position_last) begin
+      position_select <= '0;
+    end else if (positioning) begin
+      position_select <= position_select << 1;
+    end
+  end
+
+  // column select
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select_valid <= 1'b0;
+      select_position <= 3'd0;
+      select_bank <= 1'b0;
+    end else begin
+      select_valid <= positioning;
+      select_position <= position;
+      select_bank <= position_pointer;
+    end
+  end
+
+  eq_clock_gate u_select_gate (
+    .clk         (clk),
+    .enable      (positioning),
+    .test_enable (scan_en),
+    .gated_clk   (select_clock)
+  );
+
+  always_ff @(posedge select_clock) begin
+    column <= bank_column[0] | bank_column[1];
+  end
+
+  // The bank is released once its last column is selected, but its distances, base and region are
+  // still read in the next cycle. A new list reaches none of them before the end of that cycle.
+  assign distance = bank_distance[select_bank];
 
   // Entry 0's bit gives the sign, the first entry that differs gives the magnitude, and with none the bit is absent.
   always_comb begin
@@ -305,17 +365,17 @@ module eq_llr_unit
       llrbuf_write_address <= 9'd0;
       llrbuf_write_region <= 2'd0;
     end else begin
-      llrbuf_write_enable <= positioning;
-      if (positioning) begin
-        llrbuf_write_address <= {bank_base[position_pointer], position};
-        llrbuf_write_region <= bank_region[position_pointer];
+      llrbuf_write_enable <= select_valid;
+      if (select_valid) begin
+        llrbuf_write_address <= {bank_base[select_bank], select_position};
+        llrbuf_write_region <= bank_region[select_bank];
       end
     end
   end
 
   eq_clock_gate u_word_gate (
     .clk         (clk),
-    .enable      (positioning),
+    .enable      (select_valid),
     .test_enable (scan_en),
     .gated_clk   (word_clock)
   );

@@ -1,7 +1,7 @@
 // Sort and prune: picks the best LIST_SIZE of the 4*LIST_SIZE children, in the order invalid last,
-// metric, lane, child. S1 compares every pair of children of different lanes at once and counts, for
-// each child, how many come before it (its rank). S2 decodes the registered ranks into one-hot selects
-// for the new survivors. The child metrics are formed again in S2 from the same stable registers.
+// metric, lane, child. S1 compares every pair of children of different lanes at once. S2 counts, for
+// each child, how many come before it (its rank) and turns the ranks into one-hot selects for the new
+// survivors. The child metrics are formed again in S2 from the same lane registers.
 module eq_sorter #(
   parameter int LIST_SIZE = 6
 ) (
@@ -36,38 +36,22 @@ module eq_sorter #(
     end
   end
 
-  // S1: all-pairs comparison and rank count
-  logic [LIST_SIZE-1:0][3:0][RANK_WIDTH-1:0] rank_next;
+  // S1: every pair of children of different lanes compared at once
+  logic [LIST_SIZE-1:0][3:0][LIST_SIZE-1:0][3:0] ahead_next;
 
   always_comb begin
-    logic [LIST_SIZE-1:0][3:0][LIST_SIZE-1:0][3:0] first;
     for (int i = 0; i < LIST_SIZE; i++)
       for (int c = 0; c < 4; c++)
         for (int j = 0; j < LIST_SIZE; j++)
           for (int k = 0; k < 4; k++)
             if (i < j)
-              first[i][c][j][k] = sort_key[i][c] <= sort_key[j][k];
-            else if (i == j)
-              first[i][c][j][k] = c < k;
+              ahead_next[i][c][j][k] = sort_key[i][c] <= sort_key[j][k];
             else
-              first[i][c][j][k] = 1'b0;
-    for (int i = 0; i < LIST_SIZE; i++)
-      for (int c = 0; c < 4; c++)
-        for (int j = 0; j < i; j++)
-          for (int k = 0; k < 4; k++)
-            first[i][c][j][k] = !first[j][k][i][c];
-    for (int i = 0; i < LIST_SIZE; i++) begin
-      for (int c = 0; c < 4; c++) begin
-        rank_next[i][c] = '0;
-        for (int j = 0; j < LIST_SIZE; j++)
-          for (int k = 0; k < 4; k++)
-            rank_next[i][c] = rank_next[i][c] + RANK_WIDTH'(first[j][k][i][c]);
-      end
-    end
+              ahead_next[i][c][j][k] = 1'b0;
   end
 
   logic s1_clk;
-  logic [LIST_SIZE-1:0][3:0][RANK_WIDTH-1:0] rank;
+  logic [LIST_SIZE-1:0][3:0][LIST_SIZE-1:0][3:0] ahead;
 
   eq_clock_gate u_s1_gate (
     .clk         (clk),
@@ -77,10 +61,44 @@ module eq_sorter #(
   );
 
   always_ff @(posedge s1_clk) begin
-    rank <= rank_next;
+    ahead <= ahead_next;
   end
 
-  // S2: one-hot select by rank
+  // S2: rank of each child, then one-hot select by rank
+  logic [LIST_SIZE-1:0][3:0][RANK_WIDTH-1:0] rank;
+
+  always_comb begin
+    logic [LIST_SIZE-1:0][3:0][LIST_SIZE-1:0][3:0] first;
+    logic [2:0] lane_count;
+    for (int i = 0; i < LIST_SIZE; i++)
+      for (int c = 0; c < 4; c++)
+        for (int j = 0; j < LIST_SIZE; j++)
+          for (int k = 0; k < 4; k++)
+            if (i < j)
+              first[i][c][j][k] = ahead[i][c][j][k];
+            else if (i == j)
+              first[i][c][j][k] = c < k;
+            else
+              first[i][c][j][k] = !ahead[j][k][i][c];
+
+    // The children of a lane are in key order, so the four flags against one lane form a thermometer
+    // code and its count takes three gates.
+    for (int i = 0; i < LIST_SIZE; i++) begin
+      for (int c = 0; c < 4; c++) begin
+        rank[i][c] = RANK_WIDTH'(c);
+        for (int j = 0; j < LIST_SIZE; j++) begin
+          if (j != i) begin
+            lane_count[2] = first[j][3][i][c];
+            lane_count[1] = first[j][1][i][c] & !first[j][3][i][c];
+            lane_count[0] = (first[j][0][i][c] & !first[j][1][i][c])
+                            | (first[j][2][i][c] & !first[j][3][i][c]);
+            rank[i][c] = rank[i][c] + RANK_WIDTH'(lane_count);
+          end
+        end
+      end
+    end
+  end
+
   always_comb begin
     next_valid = '0;
     next_metric = '0;

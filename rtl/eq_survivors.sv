@@ -1,17 +1,21 @@
 // Survivor registers, one bank per burst slot. Each survivor holds its metric, its labels for the
-// block's eight positions and its last four symbols in the lanes' select code. The E1 port feeds the
-// lanes' cancellation and the S port the sorter, each from the bank of the slot in that stage.
+// block's eight positions and its last four symbols in the lanes' select code. Every slot's E1 comes
+// one cycle after its own S2, so one shared copy of the new histories, cleared when that E1 starts a
+// burst, feeds the lanes straight from flip-flops. The parent metrics for S1 and S2 are copied from the
+// slot's bank in its E3 cycle.
 module eq_survivors #(
   parameter int LIST_SIZE = 6
 ) (
   input  logic                                clk,
   input  logic                                scan_en,
   input  logic [1:0]                          bank_enable,
-  input  logic                                e1_slot,
-  input  logic                                e1_burst_start,
+  input  logic                                parent_enable,
+  input  logic                                history_enable,
+  input  logic                                history_clear,
   output logic [LIST_SIZE-1:0][3:0][5:0]      e1_history,
+  input  logic                                e3_slot,
+  input  logic                                e3_first,
   input  logic                                s_slot,
-  input  logic                                s_first,
   input  logic                                s_burst_start,
   input  logic [2:0]                          s_position,
   output logic [LIST_SIZE-1:0]                s_valid,
@@ -45,20 +49,37 @@ module eq_survivors #(
   logic [1:0][LIST_SIZE-1:0][7:0][4:0]  path;
   logic [1:0][LIST_SIZE-1:0][3:0][5:0]  history;
 
-  // E1 port: at a block's first level lane 0 expands the previous best path, and a burst starts clear
+  // parents for S1 and S2; at a block's first level only lane 0 expands, from metric 0
+  logic [LIST_SIZE-1:0]       parent_valid_next;
+  logic [LIST_SIZE-1:0][17:0] parent_metric_next;
+
   always_comb begin
-    for (int i = 0; i < LIST_SIZE; i++)
-      e1_history[i] = e1_burst_start ? '0 : history[e1_slot][i];
+    for (int i = 0; i < LIST_SIZE; i++) begin
+      parent_valid_next[i] = e3_first ? (i == 0) : valid[e3_slot][i];
+      parent_metric_next[i] = e3_first ? 18'd0 : metric[e3_slot][i];
+    end
   end
 
-  // S port
+  logic parent_clk;
+
+  eq_clock_gate u_parent_gate (
+    .clk         (clk),
+    .enable      (parent_enable),
+    .test_enable (scan_en),
+    .gated_clk   (parent_clk)
+  );
+
+  always_ff @(posedge parent_clk) begin
+    s_valid <= parent_valid_next;
+    s_metric <= parent_metric_next;
+  end
+
+  // paths and histories of the slot in S2; a burst starts with no symbols
   logic [LIST_SIZE-1:0][7:0][4:0] s_path;
   logic [LIST_SIZE-1:0][3:0][5:0] s_history;
 
   always_comb begin
     for (int i = 0; i < LIST_SIZE; i++) begin
-      s_valid[i] = s_first ? (i == 0) : valid[s_slot][i];
-      s_metric[i] = s_first ? 18'd0 : metric[s_slot][i];
       s_path[i] = path[s_slot][i];
       s_history[i] = s_burst_start ? '0 : history[s_slot][i];
     end
@@ -112,6 +133,23 @@ module eq_survivors #(
     assign metric[b] = bank_metric;
     assign path[b] = bank_path;
     assign history[b] = bank_history;
+  end
+
+  // histories for the next E1; at a block's first level lane 0 expands the previous best path
+  logic history_clk;
+
+  eq_clock_gate u_history_gate (
+    .clk         (clk),
+    .enable      (history_enable),
+    .test_enable (scan_en),
+    .gated_clk   (history_clk)
+  );
+
+  always_ff @(posedge history_clk) begin
+    if (history_clear)
+      e1_history <= '0;
+    else
+      e1_history <= history_next;
   end
 
   // block list, entry i = {labels of positions 7 to 0, metric}

@@ -36,10 +36,11 @@ module eq_tree #(
   logic       capture_enable;
   logic       broadcast_enable;
   logic [1:0] bank_enable;
-  logic       e1_slot;
-  logic       e1_burst_start;
+  logic       history_enable;
+  logic       history_clear;
+  logic       e3_slot;
+  logic       e3_first;
   logic       s_slot;
-  logic       s_first;
   logic       s_burst_start;
   logic [2:0] s_position;
 
@@ -60,10 +61,11 @@ module eq_tree #(
     .capture_enable      (capture_enable),
     .broadcast_enable    (broadcast_enable),
     .bank_enable         (bank_enable),
-    .e1_slot             (e1_slot),
-    .e1_burst_start      (e1_burst_start),
+    .history_enable      (history_enable),
+    .history_clear       (history_clear),
+    .e3_slot             (e3_slot),
+    .e3_first            (e3_first),
     .s_slot              (s_slot),
-    .s_first             (s_first),
     .s_burst_start       (s_burst_start),
     .s_position          (s_position),
     .level_release       (level_release),
@@ -175,11 +177,13 @@ module eq_tree #(
     .clk            (clk),
     .scan_en        (scan_en),
     .bank_enable    (bank_enable),
-    .e1_slot        (e1_slot),
-    .e1_burst_start (e1_burst_start),
+    .parent_enable  (e3_enable),
+    .history_enable (history_enable),
+    .history_clear  (history_clear),
     .e1_history     (history),
+    .e3_slot        (e3_slot),
+    .e3_first       (e3_first),
     .s_slot         (s_slot),
-    .s_first        (s_first),
     .s_burst_start  (s_burst_start),
     .s_position     (s_position),
     .s_valid        (parent_valid),
@@ -206,22 +210,23 @@ module eq_tree #(
 
   hold_reader : assert property (@(posedge clk) disable iff (!rst_n)
     stall |=> $stable({u_reader.row, sample_re, sample_im, row_times1, row_times3, row_times5, diagonal,
-                       diagonal_times3, diagonal_times5, threshold_minus1, threshold_minus2, threshold_minus3,
-                       threshold_minus4,
-                       diagonal_zero}));
+                       diagonal_times3, diagonal_times5, threshold_minus1, threshold_minus2,
+                       threshold_minus3, threshold_minus4, diagonal_zero}));
 
   for (genvar i = 0; i < LIST_SIZE; i++) begin : gen_hold_lane
     hold_lane : assert property (@(posedge clk) disable iff (!rst_n)
       stall |=> $stable({gen_lane[i].u_lane.error_re, gen_lane[i].u_lane.error_im,
                          gen_lane[i].u_lane.magnitude, gen_lane[i].u_lane.region,
-                         child_branch[i], child_point[i]}));
+                         gen_lane[i].u_lane.branch, gen_lane[i].u_lane.place,
+                         gen_lane[i].u_lane.point_valid, gen_lane[i].u_lane.candidate_region}));
   end
 
   hold_sorter : assert property (@(posedge clk) disable iff (!rst_n)
-    stall |=> $stable(u_sorter.rank));
+    stall |=> $stable(u_sorter.ahead));
 
   hold_survivors : assert property (@(posedge clk) disable iff (!rst_n)
-    stall |=> $stable({u_survivors.valid, u_survivors.metric, u_survivors.path, u_survivors.history}));
+    stall |=> $stable({u_survivors.valid, u_survivors.metric, u_survivors.path, u_survivors.history,
+                       history, parent_valid, parent_metric}));
 `endif
 
 endmodule

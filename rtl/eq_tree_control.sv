@@ -1,6 +1,6 @@
 // Tree control: runs the five-cycle level loop for burst slots A and B, two cycles apart, and the
 // registered stall. A phase counter names the stage of each slot in every cycle (A reads in phase 2 and
-// is in E1 in phase 0, B is three phases later). The stall is computed a cycle ahead from the read that
+// is in E1 in phase 0, B two phases later). The stall is computed a cycle ahead from the read that
 // the next cycle will issue, and while it is high no register behind its clock gates changes.
 module eq_tree_control (
   input  logic              clk,
@@ -19,10 +19,11 @@ module eq_tree_control (
   output logic              capture_enable,
   output logic              broadcast_enable,
   output logic [1:0]        bank_enable,
-  output logic              e1_slot,
-  output logic              e1_burst_start,
+  output logic              history_enable,
+  output logic              history_clear,
+  output logic              e3_slot,
+  output logic              e3_first,
   output logic              s_slot,
-  output logic              s_first,
   output logic              s_burst_start,
   output logic [2:0]        s_position,
   output logic [2:0]        level_release,
@@ -72,6 +73,7 @@ module eq_tree_control (
   logic entry_active;
   logic entry_slot;
   logic e1_active;
+  logic e1_slot;
   logic s2_active;
 
   assign read_active = phase[2] | phase[4];
@@ -80,15 +82,17 @@ module eq_tree_control (
   assign entry_slot = phase[3];
   assign e1_active = phase[0] | phase[2];
   assign e1_slot = phase[2];
+  assign e3_slot = phase[4];
   assign s_slot = phase[0] | phase[1];
   assign s2_active = phase[4] | phase[1];
 
-  // burst entry, the ring pointer's region must hold its first level and have a free LLR region
+  // burst entry into a free slot
   logic [7:0] ring_count;
   logic       entry;
 
   assign ring_count = level_count[8*ring+:8];
-  assign entry = entry_active && !busy[entry_slot] && ring_count != 8'd0 && llr_region_free[ring] && cfg_valid;
+  assign entry = entry_active && !busy[entry_slot] && ring_count != 8'd0 && llr_region_free[ring]
+                 && cfg_valid;
 
   // level reads
   logic read_due;
@@ -100,8 +104,8 @@ module eq_tree_control (
   assign lvlbuf_read_address = 9'(region[read_slot]) * 9'd160 + 9'(read_level[read_slot]);
 
   // stage positions
-  assign e1_burst_start = fetch_level[e1_slot] == 8'd0;
-  assign s_first = loop_level[s_slot][2:0] == 3'd0;
+  assign history_clear = fetch_level[s_slot] == 8'd0;
+  assign e3_first = loop_level[e3_slot][2:0] == 3'd0;
   assign s_burst_start = loop_level[s_slot] == 8'd0;
   assign s_position = loop_level[s_slot][2:0];
 
@@ -114,6 +118,7 @@ module eq_tree_control (
   assign broadcast_enable = !stall && (phase[4] | phase[1]);
   assign bank_enable[0] = !stall && phase[4] && loop_valid[0];
   assign bank_enable[1] = !stall && phase[1] && loop_valid[1];
+  assign history_enable = !stall && s2_active;
 
   // next state of the control registers
   logic [4:0]      phase_next;

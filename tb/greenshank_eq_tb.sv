@@ -139,7 +139,7 @@ module greenshank_eq_tb;
   int            ready_hold_max = 1;
   int            ready_hold = 0;
 
-  // Spec-side view of the core since its last reset
+  // Expected core state since its last reset
   bit            frame_active = 1'b0;
   int            frame_count = 0;
   bit            seen_discard = 1'b0;
@@ -290,7 +290,7 @@ module greenshank_eq_tb;
         fail("llr_valid is high while rst_n is asserted");
       end
     end
-    if (checks_enabled && scan_out !== 8'd0) begin
+    if (checks_enabled && test_mode === 1'b0 && scan_out !== 8'd0) begin
       fail($sformatf("scan_out is %02h with test_mode low", scan_out));
     end
   end
@@ -628,7 +628,7 @@ module greenshank_eq_tb;
     send_bursts(c, 0, case_bursts[c], 1'b0);
   endtask
 
-  // APB master; apb_transfer starts at a pclk edge
+  // APB master; every transfer starts one skew after a pclk edge
   task automatic apb_transfer(input logic write, input logic [7:0] address, input logic [31:0] data,
                               output logic [31:0] read_data, output logic error);
     apb_setup(write, address, data);
@@ -754,7 +754,7 @@ module greenshank_eq_tb;
     bursts_since_reset = 0;
   endfunction
 
-  // rst_n asserted at a clk edge, held exactly three periods
+  // rst_n held for exactly three clk periods
   task automatic pulse_core_reset();
     rst_n = 1'b0;
     next_clk();
@@ -865,8 +865,8 @@ module greenshank_eq_tb;
     gaps_enabled = 1'b1;
     case (seed)
       1: begin
-        gap_percent = 25;
-        gap_max = 6;
+        gap_percent = 20;
+        gap_max = 40;
         ready_percent = 70;
         ready_hold_percent = 0;
       end
@@ -1113,6 +1113,21 @@ module greenshank_eq_tb;
     endcase
   endtask
 
+  task automatic set_test_mode(input logic value);
+    next_clk();
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    next_clk();
+    core_reset_seen();
+    current_config = CONFIG_DEFAULT;
+    test_mode = value;
+    repeat (3) next_pclk();
+    presetn = 1'b1;
+    next_clk();
+    rst_n = 1'b1;
+    next_clk();
+  endtask
+
   task automatic test_reset_both();
     int workload;
     int first;
@@ -1137,6 +1152,17 @@ module greenshank_eq_tb;
       send_bursts(workload, first + 2, first + 4, 1'b0);
       wait_outputs_done();
     end
+
+    // test mode takes both resets straight from the ports; it is switched only while they are asserted
+    apb_write(ADDR_CONFIG, 32'h0000_0d03, 1'b0);
+    set_test_mode(1'b1);
+    check_config(CONFIG_DEFAULT);
+    repeat (SETTINGS_WAIT_PCLK) next_pclk();
+    next_clk();
+    send_bursts(workload, 16, case_bursts[workload], 1'b0);
+    wait_outputs_done();
+    check_status();
+    set_test_mode(1'b0);
     finish_traffic();
     checked = 0;
     for (int e = 0; e < entry_count; e++) begin
