@@ -40,7 +40,7 @@ endef
 
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan scan pdn place check-floorplan clean FORCE
+.PHONY: model ci-function ci-early signoff synth floorplan scan pdn place check-floorplan clean FORCE
 
 SYNTH_INPUTS = $(RTL_FILES) $(FUNC_SDC) $(FLOW_CONFIG) flow/synth_report.tcl
 SYNTH_SETTINGS = threads=$(THREADS) flow=$(FLOW_HOME) rtl=$(RTL_FILES)
@@ -89,6 +89,20 @@ place: $(BUILD)/5_place.odb
 
 check-floorplan: $(BUILD)/5_place.odb
 	$(STAGE) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check_floorplan.log
+
+# Reference model: its own tests, and the committed vectors held to it
+model:
+	python3 -m unittest discover -s model
+	python3 model/write_cases.py --check
+
+# Sign-off checks that need only the sources
+SIGNOFF_CONFIG := signoff/greenshank_eq.toml
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_function
+
+# Constraints and taps on the placed database
+ci-early: $(BUILD)/5_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/5_place.odb --out build/signoff_early
 
 clean:
 	rm -rf $(BUILD)

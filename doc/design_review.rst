@@ -22,7 +22,7 @@ run compares the LLR stream with the model's vectors word for word.
        single-port list macro needs eight cycles to take them, so entries 5 to 7 are lost. A stall
        instead costs 414 cycles per burst and makes throughput depend on K.
      - serious
-     - A holding register of K x 58 bits per slot, loaded in the block end's S2 cycle and drained by
+     - A holding register of K x 58 bits per slot, loaded right after the block end's S2 cycle and drained by
        a list writer that is never stalled.
      - ``workload``, ``blockends`` (at ``LIST_SIZE`` = 6 only, since the bench does not override
        parameters)
@@ -44,7 +44,8 @@ run compares the LLR stream with the model's vectors word for word.
        writer and LLR unit never clears.
      - serious
      - The stall reaches only the tree pipeline, and its only cause is a level not yet written.
-     - ``backpressure`` with seeds 1 and 2
+     - ``backpressure`` with seeds 1 and 2, and the assertions in ``eq_tree`` that every tree
+       register holds in the cycle after ``stall`` is high, active in every bench run
    * - R5
      - With toggle handshakes, after two APB writes a core reset alone leaves the core on the
        defaults while ``prdata`` shows the written settings. An APB reset can change data while the
@@ -71,14 +72,16 @@ run compares the LLR stream with the model's vectors word for word.
      - A lane needs about 3,700 cells and the sorter 15,000 to 21,000, so K = 8 is near 60,000
        cells rather than 32,000.
      - minor
-     - ``LIST_SIZE`` is planned at 6 and confirmed by the first synthesis.
-     - first synthesis
+     - ``LIST_SIZE`` is 6, the smallest the architecture accepts. The first synthesis found
+       123,432 cells, so the lanes and sorter got an area pass and the adders were mapped for area.
+     - first synthesis record; still open while the block is above the cell ceiling
    * - R9
      - At a 2190 um core the gaps of row N2 are 67 um, which the 129 pass-through registers and
        their buffers nearly fill while about 180 nets must pass.
      - minor
      - The registers stand at the gap mouths, and the core is at least 2257 um wide.
-     - floorplan check in CI
+     - floorplan check in CI (core width); the placement of the registers at the gap mouths is
+       not built yet
    * - R10
      - Completions alternate about 144 and 576 cycles apart, so a single interval gives a false
        pass or a false fail.
@@ -100,8 +103,10 @@ run compares the LLR stream with the model's vectors word for word.
      - Three levels per axis cannot give the four nearest points for outer samples: 6.5 + 0.1j
        gives 3 + 1j instead of 5 - 3j, and 4.5 + 4.6j misses 1 + 5j.
      - serious
-     - The rank rule over five levels per axis, with the row, column and (1, 1) candidates.
-     - the model's exhaustive test, ``points``
+     - The rank rule over five levels per axis, with the row, column and (1, 1) candidates, and a
+       branch metric that saturates only near an error of 8192, clear of the fourth nearest point
+       for every diagonal up to 1638.
+     - the model's exhaustive test and its review cases up to d = 1638, ``points``
    * - S2
      - The first burst after a core reset alone would use the default settings rather than CONFIG.
      - serious

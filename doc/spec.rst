@@ -147,7 +147,7 @@ Widths
      - rank of a level on the real and imaginary axis
      - 0 to 5
    * - mag(a)
-     - min(\|err(a)\| >> 2, 1023)
+     - min(\|err(a)\| >> 3, 1023)
      - unsigned 10
    * - sq(a)
      - mag(a)\ :sup:`2`
@@ -165,9 +165,16 @@ Widths
      - rounded, scaled and clipped D
      - signed 6
 
-The exact ranges fit with room to spare. The largest \|e\| is 8192 + 4 x 2 x 2048 x 5 = 90112, and
-the largest \|err(a)\| is 90112 + 5 x 4095 = 110587, both below 2\ :sup:`17`. The sum of two squares
-needs 21 bits before the shift, and bm saturates above 262143.
+The exact ranges fit with room to spare. The largest \|e\| is 8192 + 4 x (2048 x 5 + 2048 x 3) =
+73728, because a symbol never has both parts at 5, and the largest \|err(a)\| is 73728 + 5 x 4095 =
+94203, both below 2\ :sup:`17`. The sum of two squares needs 21 bits before the shift.
+
+The branch metric is err\ :sup:`2`/256 with a resolution of 8 in the error, and it saturates near an
+error of 8192. We chose the shift of 3 so that saturation stays clear of the four nearest points for
+every diagonal that a 14-bit sample allows: at the outer level 5d must fit 8191, so d is at most
+1638, and the fourth nearest point of a sample up to 1.5d outside the constellation lies within
+about 3.5d, which is 5733. With a shift of 2 the metric saturated at 4096, and the review case
+6.5+0.1j at d = 1260 got 3+1j as its fourth child instead of 5-3j.
 
 Cancellation (E1)
 -----------------
@@ -247,27 +254,26 @@ below use d = 1000 and the sample in units of d. They are in the ``points`` test
 ============  =====  =========  ========  ========
 Sample        Child  Point      (m, n)    bm
 ============  =====  =========  ========  ========
-1.1 + 1.1j    0      (1, 1)     (0, 0)    312
-\             1      (3, 1)     (1, 0)    56562
-\             2      (1, 3)     (0, 1)    56562
-\             3      (-1, 1)    (2, 0)    69062
-6.5 + 0.1j    0      (5, 1)     (0, 0)    47812
-\             1      (5, -1)    (0, 1)    54062
-\             2      (5, 3)     (0, 2)    166562
-\             3      (5, -3)    (0, 3)    185312
-4.5 + 4.6j    0      (3, 5)     (1, 0)    37656
-\             1      (5, 3)     (0, 1)    43906
-\             2      (3, 3)     (1, 1)    75156
-\             3      (1, 5)     (2, 0)    193906
+1.1 + 1.1j    0      (1, 1)     (0, 0)    72
+\             1      (3, 1)     (1, 0)    14078
+\             2      (1, 3)     (0, 1)    14078
+\             3      (-1, 1)    (2, 0)    17197
+6.5 + 0.1j    0      (5, 1)     (0, 0)    11878
+\             1      (5, -1)    (0, 1)    13434
+\             2      (5, 3)     (0, 2)    41503
+\             3      (5, -3)    (0, 3)    46184
+4.5 + 4.6j    0      (3, 5)     (1, 0)    9367
+\             1      (5, 3)     (0, 1)    10961
+\             2      (3, 3)     (1, 1)    18742
+\             3      (1, 5)     (2, 0)    48367
 ============  =====  =========  ========  ========
 
-For the first sample the 2x2 box of nearest levels would take (3, 3), at bm 112812, instead of
-(-1, 1). For the second, three levels per axis would take (3, 1), at 204062, instead of (5, -3).
+For the first sample the 2x2 box of nearest levels would take (3, 3), at bm 28084, instead of
+(-1, 1). For the second, three levels per axis would take (3, 1), at 50878, instead of (5, -3).
 For the third, three levels per axis miss (1, 5), and (5, 5) is a missing corner.
 
 In the first example (3, 1) and (1, 3) tie on bm and on m + n, and n puts (3, 1) first. The pairs
-(-1, 1) and (1, -1) tie in the same way. In the second, the point (1, 1) is far enough for its bm to
-saturate at 262143.
+(-1, 1) and (1, -1) tie in the same way.
 
 Symbol labels
 -------------
@@ -403,13 +409,15 @@ Holding registers and list path
 
 At a block end the slot's survivors are overwritten by its next level five cycles later, but a
 single-port list macro takes K cycles to take in K entries. So in the S2 cycle of a block's last
-level the K survivors are copied into a holding register of that slot, K x 58 bits (metric and
-eight labels). The tree signals this with a one-cycle ``block_valid`` that carries the slot, the
+level the K survivors are written, and in the next cycle they are copied into a holding register
+of that slot, K x 58 bits (metric and eight labels). The survivor bank keeps them for at least five
+cycles, so the copy is safe. The tree signals it with a one-cycle ``block_valid`` that carries the slot, the
 burst's ring region, the block index and the burst's scale and clip.
 
 The list writer drains the holding registers into the two list macros in turn, one entry per
 cycle, while the LLR unit reads the other macro. Both slots' lists are written and read within
-3K cycles (18 at K = 6, 30 at K = 10). A slot's next block end is 40 cycles later, so a holding
+3K + 2 cycles (20 at K = 6, 32 at K = 10), because each of the two steps spends a cycle deciding to
+start. A slot's next block end is 40 cycles later, so a holding
 register is always empty again before it is reloaded and the list path never needs to stall the
 tree. The two slots issue in different cycles, so their ``block_valid`` pulses never coincide, but
 they can come in consecutive cycles. The list writer then takes them in the order of their pulses.

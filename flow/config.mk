@@ -17,6 +17,11 @@ export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
+# Booth-coded multipliers in place of the flow's Kogge-Stone carries, which cost about 10,000
+# cells here (123,300 against 113,200 logic cells on the same RTL) and the block must stay under
+# the specification's cell ceiling
+export SYNTH_OPERATIONS_ARGS = -booth
+
 # The default ABC script gives slow logic on this kit; the area script maps for delay
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8695

@@ -28,4 +28,4 @@ check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -
   > $build_dir/reports/5_place_check_setup.rpt
 puts [exec cat $report]
 
-save_image -width 1600 $build_dir/5_place.png
+save_image -width 800 $build_dir/5_place.png

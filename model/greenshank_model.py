@@ -154,7 +154,7 @@ def axis_ranks(e, d):
 
 
 def axis_magnitudes(e, d):
-    return {a: min(abs(e - a * d) >> 2, MAGNITUDE_MAX) for a in LEVELS}
+    return {a: min(abs(e - a * d) >> 3, MAGNITUDE_MAX) for a in LEVELS}
 
 
 @dataclass(frozen=True, slots=True)

@@ -20,7 +20,7 @@ def search_children(e_re, e_im, d):
         return {a: i for i, a in enumerate(order)}
 
     def magnitude(e, a):
-        return min(abs(e - a * d) // 4, 1023)
+        return min(abs(e - a * d) // 8, 1023)
 
     rank_re = ranks(e_re)
     rank_im = ranks(e_im)
@@ -102,7 +102,8 @@ class ChildrenTest(unittest.TestCase):
                         self.check_sample(k_re * d // 2 + offset, k_im * d // 2, d)
 
     def test_review_cases(self):
-        for d in (100, 400, 1000):
+        # up to the largest diagonal that a 14-bit sample at the outer level allows
+        for d in (100, 400, 1000, 1260, 1638):
             for (y_re, y_im), fourth in (((1.1, 1.1), (-1, 1)),
                                          ((6.5, 0.1), (5, -3)),
                                          ((4.5, 4.6), (1, 5))):
@@ -129,19 +130,19 @@ class ChildrenTest(unittest.TestCase):
         self.assertEqual(children, [(-3, 5), (-5, 3), (-3, 3), (-1, 5)])
 
     def test_euclidean_nearest_without_saturation_or_ties(self):
-        # errors that are multiples of 4 keep the magnitude exact, so only saturation and ties
+        # errors that are multiples of 8 keep the magnitude exact, so only saturation and ties
         # in the branch metric can separate the children from the four nearest points
         rng = random.Random(7)
         checked = 0
         while checked < 20_000:
-            d = 4 * rng.randrange(1, 93)
-            e_re = 4 * rng.randint(-6 * d // 4, 6 * d // 4)
-            e_im = 4 * rng.randint(-6 * d // 4, 6 * d // 4)
+            d = 8 * rng.randrange(1, 205)
+            e_re = 8 * rng.randint(-6 * d // 8, 6 * d // 8)
+            e_im = 8 * rng.randint(-6 * d // 8, 6 * d // 8)
             distances = sorted(((e_re - a * d) ** 2 + (e_im - b * d) ** 2, (a, b))
                                for a, b in model.POINTS)
             children = model.all_children(e_re, e_im, d)
             metrics = sorted(child.bm for child in children)
-            saturated = any(abs(e - a * d) >= 4092 for e in (e_re, e_im) for a in model.LEVELS)
+            saturated = any(abs(e - a * d) >= 8184 for e in (e_re, e_im) for a in model.LEVELS)
             if saturated or len(set(metrics[:5])) < 5:
                 continue
             if len({distance for distance, _ in distances[:5]}) < 5:

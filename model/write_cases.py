@@ -131,18 +131,34 @@ def directed_rows(rng):
     return rows
 
 
+def extreme_block(symbol, r, y):
+    """Seven levels that settle the best path on one symbol, then four aligned full-scale terms."""
+    d = 1000
+    rows = [model.Level(symbol[0] * d, symbol[1] * d, d)] * (model.LEVELS_PER_BLOCK - 1)
+    return rows + [model.Level(y[0], y[1], D_MAX, (r,) * 4)]
+
+
 def full_scale_rows(rng):
+    # the best path's cancellation reaches -73708 on re and -73696 on im
+    rows = extreme_block((5, 3), (R_MAX, R_MIN), (Y_MIN, 0))
+    rows += full_scale_block_rows(rng, 1)
+    rows += extreme_block((3, 5), (R_MAX, R_MAX), (0, Y_MIN))
+    for block in range(3, model.BLOCKS_PER_BURST):
+        rows += full_scale_block_rows(rng, block)
+    return rows
+
+
+def full_scale_block_rows(rng, block):
     rows = []
-    for block in range(model.BLOCKS_PER_BURST):
-        for _ in range(model.LEVELS_PER_BLOCK):
-            d = rng.choice((0, 1, 300, 1000, D_MAX, rng.randrange(D_MAX + 1)))
-            if block % 2 == 0:
-                r = tuple((rng.choice((R_MIN, R_MAX)), rng.choice((R_MIN, R_MAX))) for _ in range(4))
-                y = (rng.choice((Y_MIN, Y_MAX, 0)), rng.choice((Y_MIN, Y_MAX, 0)))
-            else:
-                r = tuple((rng.randint(-1000, 1000), rng.randint(-1000, 1000)) for _ in range(4))
-                y = (rng.randint(Y_MIN, Y_MAX), rng.randint(Y_MIN, Y_MAX))
-            rows.append(model.Level(y[0], y[1], d, r))
+    for _ in range(model.LEVELS_PER_BLOCK):
+        d = rng.choice((0, 1, 300, 1000, D_MAX, rng.randrange(D_MAX + 1)))
+        if block % 2 == 0:
+            r = tuple((rng.choice((R_MIN, R_MAX)), rng.choice((R_MIN, R_MAX))) for _ in range(4))
+            y = (rng.choice((Y_MIN, Y_MAX, 0)), rng.choice((Y_MIN, Y_MAX, 0)))
+        else:
+            r = tuple((rng.randint(-1000, 1000), rng.randint(-1000, 1000)) for _ in range(4))
+            y = (rng.randint(Y_MIN, Y_MAX), rng.randint(Y_MIN, Y_MAX))
+        rows.append(model.Level(y[0], y[1], d, r))
     return rows
 
 

@@ -17,9 +17,7 @@ module eq_lane (
   input  logic [11:0]            diagonal,
   input  logic [13:0]            diagonal_times3,
   input  logic [14:0]            diagonal_times5,
-  input  logic signed [15:0]     threshold_minus1,
   input  logic signed [15:0]     threshold_minus2,
-  input  logic signed [15:0]     threshold_minus3,
   input  logic signed [15:0]     threshold_minus4,
   input  logic                   diagonal_zero,
   input  logic [3:0][5:0]        history,
@@ -55,7 +53,8 @@ module eq_lane (
     return order[3*rank+:3];
   endfunction
 
-  // one cancellation term, inverted when negative; the caller adds the carry-in
+  // One cancellation term, inverted when negative, with its sign bit flipped. The caller adds the
+  // carry-in, and the sample operand carries the -2^14 that each flipped sign bit leaves over.
   function automatic logic [17:0] cancel_term(input logic [1:0] select, input logic invert,
                                               input logic [14:0] times1, input logic [14:0] times3,
                                               input logic [14:0] times5);
@@ -66,17 +65,18 @@ module eq_lane (
       2'd3: multiple = times5;
       default: multiple = 15'd0;
     endcase
-    return {{3{multiple[14]}}, multiple} ^ {18{invert}};
+    multiple = multiple ^ {15{invert}};
+    return {3'b000, ~multiple[14], multiple[13:0]};
   endfunction
 
-  // |error| >> 2 of a negative error is (~error >> 2) + 1 exactly when the two low bits are zero
+  // |error| >> 3 of a negative error is (~error >> 3) + 1 exactly when the three low bits are zero
   function automatic logic [9:0] clipped_magnitude(input logic signed [18:0] error);
-    logic [16:0] quarter;
+    logic [15:0] eighth;
     if (error[18])
-      quarter = ~error[18:2] + 17'(error[1:0] == 2'b00);
+      eighth = ~error[18:3] + 16'(error[2:0] == 3'b000);
     else
-      quarter = error[18:2];
-    return (quarter[16:10] != 7'd0) ? 10'd1023 : quarter[9:0];
+      eighth = error[18:3];
+    return (eighth[15:10] != 6'd0) ? 10'd1023 : eighth[9:0];
   endfunction
 
   // E1: cancellation
@@ -132,8 +132,9 @@ module eq_lane (
     return level4[35:18] + level4[17:0] + 18'(carry_in[7]);
   endfunction
 
-  assign error_re_full = cancel_sum({{4{sample_re[13]}}, sample_re}, cancel_re, invert_re);
-  assign error_im_full = cancel_sum({{4{sample_im[13]}}, sample_im}, cancel_im, invert_im);
+  // the eight terms' -2^14 add up to 2^17 modulo 2^18
+  assign error_re_full = cancel_sum({~sample_re[13], {3{sample_re[13]}}, sample_re}, cancel_re, invert_re);
+  assign error_im_full = cancel_sum({~sample_im[13], {3{sample_im[13]}}, sample_im}, cancel_im, invert_im);
 
   logic e1_clk;
   logic signed [17:0] error_re;
@@ -172,15 +173,16 @@ module eq_lane (
       for (int a = 0; a < 6; a++)
         level_magnitude[a] = clipped_magnitude(level_error[a]);
 
-      // above[k+4] = error > k*d; all clear for d = 0, where every level ties and the lower wins
+      // above[k+4] is error > k*d, all clear for d = 0, where every level ties and the lower wins. The odd
+      // thresholds are levels, so their flags are the signs of the level errors.
       above[0] = error > 18'(threshold_minus4);
-      above[1] = error > 18'(threshold_minus3);
+      above[1] = !level_error[1][18] && level_error[1] != 19'd0;
       above[2] = error > 18'(threshold_minus2);
-      above[3] = error > 18'(threshold_minus1);
-      above[4] = error > 18'sd0;
-      above[5] = error > $signed({6'b000000, diagonal});
+      above[3] = !level_error[2][18] && level_error[2] != 19'd0;
+      above[4] = !error[17] && error != 18'd0;
+      above[5] = !level_error[3][18] && level_error[3] != 19'd0;
       above[6] = error > $signed({5'b00000, diagonal, 1'b0});
-      above[7] = error > $signed({4'b0000, diagonal_times3});
+      above[7] = !level_error[4][18] && level_error[4] != 19'd0;
       above[8] = error > $signed({4'b0000, diagonal, 2'b00});
       if (diagonal_zero)
         above = 9'd0;
@@ -211,31 +213,35 @@ module eq_lane (
     region <= region_next;
   end
 
-  // Square as the sum of its 55 partial products: row i is x[i] * (2^(2i) + the higher bits at 2i+2).
-  function automatic logic [19:0] square_of(input logic [9:0] x);
-    logic [19:0] row [10];
-    for (int i = 0; i < 10; i++)
-      row[i] = x[i] ? ((20'(x >> (i + 1)) << (2 * i + 2)) | (20'd1 << (2 * i))) : 20'd0;
+  // Quarter of a square from its 55 partial products: row i is x[i] * (2^(2i) + the higher bits at
+  // 2i+2). A square is 0 or 1 modulo 4, so the quarters of two squares add up to the quarter of their
+  // sum, and the two low bits are never formed.
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [17:0] square_quarter(input logic [9:0] x);
+    logic [17:0] row [10];
+    logic [19:0] full;
+    for (int i = 0; i < 10; i++) begin
+      full = x[i] ? ((20'(x >> (i + 1)) << (2 * i + 2)) | (20'd1 << (2 * i))) : 20'd0;
+      row[i] = full[19:2];
+    end
     return row[0] + row[1] + row[2] + row[3] + row[4] + row[5] + row[6] + row[7] + row[8] + row[9];
   endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // E3: squares, candidate branch metrics and their order
-  logic [1:0][4:0][19:0]       square;
+  logic [1:0][4:0][17:0]       square;
   logic [CANDIDATES-1:0][17:0] branch_next;
 
-  // the branch metric is the quarter of the sum, so its two low bits are dropped
-  /* verilator lint_off UNUSEDSIGNAL */
   always_comb begin
-    logic [20:0] sum;
+    logic [18:0] sum;
     for (int axis = 0; axis < 2; axis++)
       for (int m = 0; m < 5; m++)
-        square[axis][m] = square_of(magnitude[axis][m]);
+        square[axis][m] = square_quarter(magnitude[axis][m]);
     for (int c = 0; c < CANDIDATES; c++) begin
-      sum = 21'(square[0][RANK_RE[c]]) + 21'(square[1][RANK_IM[c]]);
-      branch_next[c] = sum[20] ? 18'h3ffff : sum[19:2];
+      sum = 19'(square[0][RANK_RE[c]]) + 19'(square[1][RANK_IM[c]]);
+      branch_next[c] = sum[18] ? 18'h3ffff : sum[17:0];
     end
   end
-  /* verilator lint_on UNUSEDSIGNAL */
 
   // Order by key (branch, m+n, n). A point that is no further on either axis always comes first, so
   // only the pairs that neither dominates need a comparator.

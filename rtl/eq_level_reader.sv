@@ -15,9 +15,7 @@ module eq_level_reader (
   output logic [11:0]         diagonal,
   output logic [13:0]         diagonal_times3,
   output logic [14:0]         diagonal_times5,
-  output logic signed [15:0]  threshold_minus1,
   output logic signed [15:0]  threshold_minus2,
-  output logic signed [15:0]  threshold_minus3,
   output logic signed [15:0]  threshold_minus4,
   output logic                diagonal_zero
 );
@@ -74,9 +72,7 @@ module eq_level_reader (
     diagonal <= diagonal_next;
     diagonal_times3 <= 14'(diagonal_next) + {1'b0, diagonal_next, 1'b0};
     diagonal_times5 <= 15'(diagonal_next) + {1'b0, diagonal_next, 2'b00};
-    threshold_minus1 <= -$signed({4'b0000, diagonal_next});
     threshold_minus2 <= -$signed({3'b000, diagonal_next, 1'b0});
-    threshold_minus3 <= -$signed({2'b00, 14'(diagonal_next) + {1'b0, diagonal_next, 1'b0}});
     threshold_minus4 <= -$signed({2'b00, diagonal_next, 2'b00});
     diagonal_zero <= diagonal_next == 12'd0;
   end

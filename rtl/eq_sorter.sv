@@ -21,9 +21,10 @@ module eq_sorter #(
   localparam int CANDIDATES = 4 * LIST_SIZE;
   localparam int RANK_WIDTH = $clog2(CANDIDATES);
 
-  // child metrics and sort keys; an invalid lane gets the largest key
+  // Child metrics and sort keys. Invalid lanes always follow the valid ones, so an invalid child takes
+  // the largest metric and the lane order puts it behind a valid child of equal metric.
   logic [LIST_SIZE-1:0][3:0][17:0] metric;
-  logic [LIST_SIZE-1:0][3:0][18:0] sort_key;
+  logic [LIST_SIZE-1:0][3:0][17:0] sort_key;
 
   always_comb begin
     logic [18:0] sum;
@@ -31,12 +32,13 @@ module eq_sorter #(
       for (int c = 0; c < 4; c++) begin
         sum = 19'(parent_metric[i]) + 19'(child_branch[i][c]);
         metric[i][c] = sum[18] ? 18'h3ffff : sum[17:0];
-        sort_key[i][c] = parent_valid[i] ? {1'b0, metric[i][c]} : 19'h7ffff;
+        sort_key[i][c] = parent_valid[i] ? metric[i][c] : 18'h3ffff;
       end
     end
   end
 
-  // S1: every pair of children of different lanes compared at once
+  // S1: every pair of children of different lanes compared at once. Two children whose indices add up
+  // to LIST_SIZE or more can never both be kept, and the ranks below saturate instead of using them.
   logic [LIST_SIZE-1:0][3:0][LIST_SIZE-1:0][3:0] ahead_next;
 
   always_comb begin
@@ -44,7 +46,7 @@ module eq_sorter #(
       for (int c = 0; c < 4; c++)
         for (int j = 0; j < LIST_SIZE; j++)
           for (int k = 0; k < 4; k++)
-            if (i < j)
+            if (i < j && c + k < LIST_SIZE)
               ahead_next[i][c][j][k] = sort_key[i][c] <= sort_key[j][k];
             else
               ahead_next[i][c][j][k] = 1'b0;
@@ -82,16 +84,24 @@ module eq_sorter #(
               first[i][c][j][k] = !ahead[j][k][i][c];
 
     // The children of a lane are in key order, so the four flags against one lane form a thermometer
-    // code and its count takes three gates.
+    // code and its count takes three gates. A child c needs the count only up to LIST_SIZE - c, which
+    // saturates it when the last flag was never compared.
     for (int i = 0; i < LIST_SIZE; i++) begin
       for (int c = 0; c < 4; c++) begin
         rank[i][c] = RANK_WIDTH'(c);
         for (int j = 0; j < LIST_SIZE; j++) begin
           if (j != i) begin
-            lane_count[2] = first[j][3][i][c];
-            lane_count[1] = first[j][1][i][c] & !first[j][3][i][c];
-            lane_count[0] = (first[j][0][i][c] & !first[j][1][i][c])
-                            | (first[j][2][i][c] & !first[j][3][i][c]);
+            if (c + 3 < LIST_SIZE) begin
+              lane_count[2] = first[j][3][i][c];
+              lane_count[1] = first[j][1][i][c] & !first[j][3][i][c];
+              lane_count[0] = (first[j][0][i][c] & !first[j][1][i][c])
+                              | (first[j][2][i][c] & !first[j][3][i][c]);
+            end
+            else begin
+              lane_count[2] = 1'b0;
+              lane_count[1] = first[j][1][i][c];
+              lane_count[0] = (first[j][0][i][c] & !first[j][1][i][c]) | first[j][2][i][c];
+            end
             rank[i][c] = rank[i][c] + RANK_WIDTH'(lane_count);
           end
         end
@@ -106,7 +116,7 @@ module eq_sorter #(
     next_point = '0;
     for (int s = 0; s < LIST_SIZE; s++) begin
       for (int i = 0; i < LIST_SIZE; i++) begin
-        for (int c = 0; c < 4; c++) begin
+        for (int c = 0; c <= s && c < 4; c++) begin
           if (rank[i][c] == RANK_WIDTH'(s)) begin
             next_valid[s] = next_valid[s] | parent_valid[i];
             next_metric[s] = next_metric[s] | metric[i][c];

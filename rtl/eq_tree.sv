@@ -89,9 +89,7 @@ module eq_tree #(
   logic [11:0]        diagonal;
   logic [13:0]        diagonal_times3;
   logic [14:0]        diagonal_times5;
-  logic signed [15:0] threshold_minus1;
   logic signed [15:0] threshold_minus2;
-  logic signed [15:0] threshold_minus3;
   logic signed [15:0] threshold_minus4;
   logic               diagonal_zero;
 
@@ -109,9 +107,7 @@ module eq_tree #(
     .diagonal         (diagonal),
     .diagonal_times3  (diagonal_times3),
     .diagonal_times5  (diagonal_times5),
-    .threshold_minus1 (threshold_minus1),
     .threshold_minus2 (threshold_minus2),
-    .threshold_minus3 (threshold_minus3),
     .threshold_minus4 (threshold_minus4),
     .diagonal_zero    (diagonal_zero)
   );
@@ -136,10 +132,8 @@ module eq_tree #(
       .diagonal         (diagonal),
       .diagonal_times3  (diagonal_times3),
       .diagonal_times5  (diagonal_times5),
-      .threshold_minus1 (threshold_minus1),
-      .threshold_minus2 (threshold_minus2),
-      .threshold_minus3 (threshold_minus3),
-      .threshold_minus4 (threshold_minus4),
+        .threshold_minus2 (threshold_minus2),
+        .threshold_minus4 (threshold_minus4),
       .diagonal_zero    (diagonal_zero),
       .history          (history[i]),
       .child_branch     (child_branch[i]),
@@ -210,8 +204,8 @@ module eq_tree #(
 
   hold_reader : assert property (@(posedge clk) disable iff (!rst_n)
     stall |=> $stable({u_reader.row, sample_re, sample_im, row_times1, row_times3, row_times5, diagonal,
-                       diagonal_times3, diagonal_times5, threshold_minus1, threshold_minus2,
-                       threshold_minus3, threshold_minus4, diagonal_zero}));
+                       diagonal_times3, diagonal_times5, threshold_minus2, threshold_minus4,
+                       diagonal_zero}));
 
   for (genvar i = 0; i < LIST_SIZE; i++) begin : gen_hold_lane
     hold_lane : assert property (@(posedge clk) disable iff (!rst_n)
@@ -220,6 +214,11 @@ module eq_tree #(
                          gen_lane[i].u_lane.branch, gen_lane[i].u_lane.place,
                          gen_lane[i].u_lane.point_valid, gen_lane[i].u_lane.candidate_region}));
   end
+
+  // The sorter gives an invalid child the largest metric, which is exact only while the invalid lanes
+  // follow every valid one.
+  valid_lanes_first : assert property (@(posedge clk) disable iff (!rst_n)
+    |bank_enable |-> (parent_valid & (parent_valid + 1'b1)) == '0);
 
   hold_sorter : assert property (@(posedge clk) disable iff (!rst_n)
     stall |=> $stable(u_sorter.ahead));

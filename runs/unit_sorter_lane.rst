@@ -136,3 +136,154 @@ cells for the whole block at the smallest list size, and the flow's synthesis ad
 count, more than the timing, is what the size table and the choice of ``LIST_SIZE`` must answer first.
 
 Not checked: placement, wires and scan, hold, the fast corner, and the tree's timing as a whole.
+
+Area pass
+=========
+
+The block must stay under the specification's 96,000 logic cells with margin, and the tree alone took
+86,980 at ``LIST_SIZE`` = 6. We set out to bring one lane to 7,000 cells, the sorter to 12,000 and the
+tree to 62,000, with the level loop, the two slots, the stall and the interface of ``eq_tree`` as they
+were. The same pass took in the new per-axis magnitude of the model, ``min(|err| >> 3, 1023)``, so the
+branch metric is now err^2/256 and saturates near an error of 8,192.
+
+Cells were counted as before, with plain ``synth -flatten`` and ``abc -D 8695`` against the slow
+Liberty, each unit on its own (``LIST_SIZE`` = 6), and the tree flattened as a whole. Stage arrivals
+come from the flow's synthesis of each unit and the same OpenSTA script, with the lane's stage registers
+(E1 ``error_*``, E2 ``magnitude``, E3 ``branch`` and ``place``) and the sorter's S1 ``ahead`` register
+as endpoints, and the children taken at 1.47 ns into the sorter.
+
+Where the cells are
+-------------------
+
+We cut one lane apart by replacing the logic behind a stage with a plain function of its registers.
+E1 took about 2,200 cells, E2 about 2,500, E3 about 5,300 (ten squarers of 240 cells each, ten sums,
+22 key comparators, the places and 238 flip-flops) and the pick of the four children about 460. In the
+sorter, the 225 comparators, the 24 metric adders and the ranks took about 11,300 cells and the
+one-hot select of the new survivors about 6,500.
+
+Changes
+-------
+
+The lane forms the magnitude from the error shifted right by three. A negative error is rounded as
+before, by adding one to the inverted upper bits when the three low bits are zero. E1 no longer sign
+extends its eight terms. Each term enters the carry-save tree as 15 bits with its sign bit flipped, and
+the sample operand carries the constant that the flipped bits leave over (2^17 modulo 2^18), so the
+three upper columns hold only the sample and the carries. E2 takes the four odd thresholds (-3d, -d, d,
+3d) from the signs of the level errors, and the threshold at zero from the error itself, so only the
+even thresholds need comparators and the reader no longer broadcasts -d and -3d. E3 forms only bits
+19:2 of each square. A square is 0 or 1 modulo 4, so the quarters of the two squares add up to the
+quarter of their sum and the 19-bit sum gives the branch metric directly.
+
+The sorter compares 18-bit keys. An invalid child takes the largest metric instead of a separate
+invalid bit, which is exact because the invalid lanes (lanes 1 and up at a block's first level, 4 and
+up at its second) always follow the valid ones, so the lane order puts a valid child of saturated
+metric first. A new assertion in ``eq_tree`` (``valid_lanes_first``) checks this at every survivor
+write. Two children c and k of different lanes are only compared when c + k < ``LIST_SIZE``, because
+both can never be kept otherwise. A child then counts at most ``LIST_SIZE`` - c children of another
+lane, which leaves every kept child's rank exact and every other rank at ``LIST_SIZE`` or above. At
+``LIST_SIZE`` = 6 this drops the 15 comparisons between fourth children, and none at 7 and above.
+Child c of a lane never lands in a survivor below c, so the select skips those terms.
+
+Two further changes were synthesized and dropped. Selecting the new survivor's lane one-hot and its
+child by a binary index gave 19,548 sorter cells against 17,863. A squarer whose first row was written
+apart saved 58 cells per lane, but the flow's E3 arrival rose from 8.17 ns to 8.72 ns.
+
+Results
+-------
+
+.. code-block:: text
+
+   lane, flow     STAGE place*     _31527_/D (sg13g2_dfrbpq_1)   8.22   8.17   0.05 (MET)
+   sorter, flow   STAGE ahead*     _66401_/D (sg13g2_dfrbpq_1)   8.22   6.39   1.84 (MET)
+
+.. list-table:: Cells with plain abc, ``LIST_SIZE`` = 6
+   :header-rows: 1
+
+   * - unit
+     - before
+     - after
+     - target
+   * - lane
+     - 10,435 (10,446 with the shift by three alone)
+     - 10,138
+     - 7,000
+   * - sorter
+     - 18,767
+     - 17,863
+     - 12,000
+   * - survivors
+     - 4,604
+     - 4,604
+     -
+   * - level reader
+     - 1,475
+     - 1,443
+     -
+   * - tree control
+     - 485
+     - 485
+     -
+   * - whole tree
+     - 86,980
+     - 84,679
+     - 62,000
+
+The whole tree has 4,572 flip-flops and 26 clock gates after the pass. With the flow's synthesis the
+lane has 16,194 cells (16,822 before) and the sorter 33,612 (36,469).
+
+.. list-table:: Worst arrival in ns at the slow corner, against about 8.2 ns required
+   :header-rows: 1
+
+   * - unit, synthesis
+     - E1 or S1
+     - E2 or S2 (outputs)
+     - E3 (``branch``, ``place``)
+     - children
+   * - lane, flow
+     - 7.49
+     - 7.59
+     - 6.86, 8.17
+     - 1.47
+   * - lane, abc
+     - 7.94
+     - 11.71
+     - 7.02, 10.32
+     - 2.26
+   * - sorter, flow
+     - 6.39
+     - 5.71
+     -
+     -
+   * - sorter, abc
+     - 10.47
+     - 7.87
+     -
+     -
+
+Every stage with the flow's synthesis stays under 8.2 ns. E3 is still the tightest, at the same
+8.17 ns as before the pass, and E2 lost about 0.6 ns of its margin to the sign tests that replaced
+four comparators. Plain abc gives ripple carries, so its arrivals are not a timing figure.
+
+Checks
+------
+
+The lane and the sorter passed 16,000 random single levels against a golden level model with the shift
+by three (seeds 1 to 6). The whole tree matched the reference model's block lists on every case in
+tests/cases at ``LIST_SIZE`` = 6 and 10, and on the random, workload and clip cases with random gaps
+in the level writes, which stall the tree (eight stalled cycles in the run with the most). The hold
+assertions and ``valid_lanes_first`` held in all of them. ``verilator --lint-only -Wall`` and
+``read_slang -D SYNTHESIS`` are clean at 6 and 10, and the block's own testbench passed all its runs
+(``burst_cycles`` 360).
+
+What is still open
+------------------
+
+Every cell target is missed. The pass took 3% off the lane and 5% off the sorter, and the tree is at
+84,679 cells, 22,679 over its target, so the block is still above 96,000 with the rest added. The
+lane's ten squarers, its 22 key comparators and E1's two nine-term sums are each needed by the
+structured rule, and the sorter's cost lies in comparing every pair of children of different lanes and
+in the one-hot select. A real cut needs a change of structure. Merging lane pairs in S1 and the three
+merged lists in S2, with the same saturated counts, needs 108 comparators instead of 225 at
+``LIST_SIZE`` = 6, but about 60% more select terms and 243 more flip-flops, so we estimate it at only
+about 2,000 cells less. It was not tried. The stall coverage in the
+tree runs is thin. Not checked: the whole tree's timing, placement, scan, hold and the fast corner.

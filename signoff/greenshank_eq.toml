@@ -3,7 +3,7 @@ design = "design.json"
 patience = 3
 
 [files]
-synth = "build/flow/1_synth.v"
+synth = "build/flow/1_2_yosys.v"
 odb = "build/flow/6_final.odb"
 gds = "build/flow/6_final.gds"
 
@@ -20,3 +20,10 @@ sdc = ["constraints/greenshank_eq.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/greenshank_eq.shift.sdc"]
+
+# Scan flops, chains and their ports come after synthesis; function is compared with scan off
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the flow after synthesis"
