@@ -21,8 +21,8 @@ foreach master [list $level_master $list_master] {
 }
 
 # Floorplan
-set die_width 2430.0
-set die_height 1620.0
+set die_width 2850.0
+set die_height 1900.0
 set core_margin 5.0
 set macro_halo 10.0
 set level_channel 80.0

@@ -73,35 +73,6 @@ dict for {role inst} $roles {
     [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
 }
 
-# Pass-through registers at the mouths of row N2's gaps: the first stage in the west gap, the
-# second in the east gap, so each Metal5 span over a macro is driven by a register
-set gap_west_x0 [expr {$core_x + $level_width + $macro_halo}]
-set gap_west_x1 [expr {$core_x + $middle_x - $macro_halo}]
-set gap_east_x0 [expr {$core_x + $middle_x + $level_width + $macro_halo}]
-set gap_east_x1 [expr {$core_x + $east_x - $macro_halo}]
-set gap_y0 [expr {$core_y + $row_n2_y}]
-set gap_y1 [expr {$core_y + $row_n2_y + $level_height}]
-foreach {region_name pattern x0 x1} [list \
-    pass_stage1 "*u_pass_through*stage1*" $gap_west_x0 $gap_west_x1 \
-    pass_stage2 "*u_pass_through*out_*" $gap_east_x0 $gap_east_x1] {
-  set region [odb::dbRegion_create $block $region_name]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($gap_y0 * $dbu)}] \
-    [expr {round($x1 * $dbu)}] [expr {round($gap_y1 * $dbu)}]
-  set group [odb::dbGroup_create $region $region_name]
-  set members 0
-  foreach inst [$block getInsts] {
-    if {[string match $pattern [$inst getName]]} {
-      $group addInst $inst
-      incr members
-    }
-  }
-  if {$members != 129} {
-    error "region $region_name holds $members pass-through registers, expected 129"
-  }
-  puts "region $region_name: $members registers in ([format %.1f $x0] [format %.1f $gap_y0]) ([format %.1f $x1] [format %.1f $gap_y1])"
-}
-
 # Pins: evenly along one side from a start position, in the given order
 proc place_pin_run {names side layer start pitch} {
   global die_width die_height

@@ -207,6 +207,20 @@ def case_random(rng):
     for index, noise_ratio in enumerate((0.05, 0.15, 0.25, 0.35, 0.5, 0.8)):
         levels += channel_burst(rng, noise_ratio, 30 + index)
         settings.append((rng.randrange(16), rng.randrange(32)))
+    # samples spread uniformly to 7d on each axis with weak interference, so that every lane sees
+    # samples beyond the outer levels and near the missing corners, and every candidate rank pair
+    # becomes a child somewhere, while the metrics stay below saturation
+    for index in range(3):
+        rows = []
+        for _ in range(model.LEVELS_PER_BURST):
+            d = rng.randint(50, 600)
+            reach = d // 8
+            rows.append(model.Level(clamp(rng.randint(-7 * d, 7 * d), -8192, 8191),
+                                    clamp(rng.randint(-7 * d, 7 * d), -8192, 8191), d,
+                                    tuple((rng.randint(-reach, reach), rng.randint(-reach, reach))
+                                          for _ in range(4))))
+        levels += with_flags(rows, 36 + index)
+        settings.append((rng.randrange(16), rng.randrange(32)))
     return levels, settings
 
 
