@@ -676,22 +676,26 @@ The macro area follows from the LEF sizes:
 * single-port 64x64: 784.48 x 64.36 um = 50,489 um\ :sup:`2`, two of them 100,978 um\ :sup:`2`
 * total 1.005 mm\ :sup:`2`
 
-With about 1.0 mm\ :sup:`2` of standard cells after scan and repair, which is our planning estimate
-until the first synthesis, the core is (1.005 + 1.0) / 0.52 = 3.86 mm\ :sup:`2`. At 3:2 that is
-2405 x 1603 um, and we plan near 2420 x 1610 um.
+The plan began with about 1.0 mm\ :sup:`2` of standard cells and a core near 2420 x 1610 um. The
+first synthesis gave far more (see the run records), so the outline is now derived from the
+synthesized standard-cell area of 1.46 mm\ :sup:`2`, grown by the 23% that placement repair, tie
+cells and scan flops added in the first placement: (1.005 + 1.79) / 0.52 = 5.38 mm\ :sup:`2`. At 3:2
+that is a core of about 2840 x 1894 um, and the die is 2850 x 1900 um with a 5 um margin. The
+outline is fixed when the RTL is frozen.
 
 The rows then fit as follows:
 
-* Row N1 holds two macros, 1371 um, and leaves 1049 um in the middle for the level input and the
-  level stream pins.
+* Row N1 holds two macros, 1371 um, and leaves about 1470 um in the middle for the level input and
+  the level stream pins.
 * Row N2 holds three macros, 2056.5 um. Each of its two gaps must be at least 100 um wide for the
   pass-through registers, their buffers and the roughly 180 nets that pass, so the core must be at
-  least 2256.5 um wide, rounded up to 2257 um. At 2420 um each gap is 182 um. The floorplan
-  check in CI holds the outline to this width.
+  least 2256.5 um wide, rounded up to 2257 um. At 2840 um each gap is about 390 um. The floorplan
+  check in CI holds the outline to this width. The pass-through registers stand in six rows at the
+  mouth of each gap, the first stage in the west gap and the second in the east gap.
 * The south row holds the stacked list macros (784.48 um wide, 128.7 um tall) and the LLR buffer
-  (685.49 um), 1470 um in all, with 950 um between them for the LLR output.
-* The three macro rows take 3 x 219.77 = 659 um of the 1610 um height, which leaves about 950 um
-  for the channels and the logic band.
+  (685.49 um), 1470 um in all, with about 1370 um between them for the LLR output.
+* The three macro rows take 3 x 219.77 = 659 um of the 1886 um core height, which leaves about
+  1230 um for the channels and the logic band.
 * The pass-through needs 129 Metal5 tracks, 54 um at the 0.42 um pitch, of the 220 um height of
   row N2.
 
@@ -699,11 +703,14 @@ The rows then fit as follows:
 Size
 ====
 
-``LIST_SIZE`` is planned at 6, within the 6 to 10 that the architects accept, because a lane costs
-about 3,700 cells (the library has no full-adder cell) and the sorter grows with the square of K.
-The block is expected at about 32,000 cells, which is an estimate. The first synthesis will confirm the setting, and
-its count by unit is in the run records. The function is never cut to reach a size, and nothing is
-added to reach one.
+``LIST_SIZE`` is 6, the smallest of the 6 to 10 that the architects accept. The plan counted about
+3,700 cells a lane and expected the block near 32,000 cells. The first synthesis found about 13,500
+cells a lane and 123,432 for the block. After an area pass on the lanes and sorter and with the
+adders mapped for area, the block is 111,520 logic cells (six lanes of about 10,100, a sorter of
+about 17,900). That corrects the planned size, and it is above the specification's ceiling of 96,000
+synthesized cells, which is an open item. A lane needs ten 10-bit squarers, two nine-operand adder
+trees and the rank and child logic, and the library has no full-adder cell. The function is never
+cut to reach a size, and nothing is added to reach one.
 
 
 Timing budgets at the ports

@@ -711,7 +711,8 @@ module greenshank_eq_tb;
     end
   endtask
 
-  // STATUS polled until the handshake has brought the core's state over
+  // STATUS polled until the handshake has brought the core's state over; the interface
+  // specification allows 20 pclk cycles, so the last read starts about 30 cycles after the call
   task automatic check_status();
     logic [31:0] expected;
     logic [31:0] value;
@@ -719,10 +720,10 @@ module greenshank_eq_tb;
     expected = {bursts_since_reset[15:0], 12'd0, 1'b1, seen_discard, seen_long, seen_short};
     tries = 0;
     do begin
-      repeat (8) next_pclk();
+      repeat (3) next_pclk();
       apb_read(ADDR_STATUS, value, 1'b0);
       tries++;
-    end while (value !== expected && tries < 12);
+    end while (value !== expected && tries < 6);
     if (value !== expected) begin
       fail($sformatf("STATUS reads %08h, expected %08h (bursts %0d, configured 1, discard %0b, long %0b, short %0b)",
                      value, expected, bursts_since_reset, seen_discard, seen_long, seen_short));

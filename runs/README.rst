@@ -1,0 +1,64 @@
+Runs
+====
+
+Each row is one run that decided something. Slack is setup at the slow corner in ``func`` with ideal
+clocks unless the row says otherwise. Overflow and DRC need global and detailed routing, which no run
+has reached yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area
+   * - `unit_sorter_lane <unit_sorter_lane.rst>`_
+     - fef001b, then 7ca9edd
+     - unit synthesis
+     - see record
+     - see record
+     - not run
+     - not run
+     - not run
+     - lane 10,138 cells, sorter 17,863 (plain abc)
+   * - `r01 <r01_first_synthesis.rst>`_
+     - a960040
+     - synthesis
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 123,432 logic cells
+   * - `r02 <r02_first_placement.rst>`_
+     - a960040
+     - detailed placement
+     - -21.932
+     - -3503.2
+     - -0.698
+     - not run
+     - not run
+     - 77.7% of 2420 x 1607 um core
+   * - `r03 <r03_placement_at_outline.rst>`_
+     - ea0738e, without setup repair
+     - detailed placement
+     - -1.945
+     - -1196.7
+     - -0.290
+     - not run
+     - not run
+     - 54.3% of 2840 x 1886 um core, 111,520 logic cells
+   * - `r04 <r04_setup_repair.rst>`_
+     - ea0738e
+     - detailed placement, setup repair
+     - -1.419
+     - -936.7
+     - -0.293
+     - not run
+     - not run
+     - 54.4%, 2840 x 1886 um core
