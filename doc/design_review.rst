@@ -3,8 +3,8 @@ Greenshank-EQ design review
 =============================
 
 The plan was reviewed before design work began, by working concrete cases through it and
-recomputing its budgets. R1 to R12 are the faults found there. S1 to S4 were found later, while the
-specification was written. Each row gives the failing case, the fix that is now in the
+recomputing its budgets. R1 to R12 are the faults found there. S1 to S4 came from a second reading
+of the plan against the requirements. Each row gives the failing case, the fix that is now in the
 specification, and what covers it. Bench runs are named by their ``+test`` argument, and every bench
 run compares the LLR stream with the model's vectors word for word.
 

@@ -62,3 +62,12 @@ has reached yet.
      - not run
      - not run
      - 54.4%, 2840 x 1886 um core
+   * - `r05 <r05_repair_without_buffering.rst>`_
+     - 5abcae4, repair without buffering
+     - detailed placement, setup repair
+     - -1.435
+     - -1022.6
+     - not read
+     - not run
+     - not run
+     - 2840 x 1886 um core

@@ -61,7 +61,7 @@ It runs `make model` (model tests and the vectors held to the model), `make ci-f
 sign-off command's lock, design, bench, coverage and mutants checks), `make place` (ORFS synthesis,
 then the Tcl stages floorplan, scan, power grid and placement), `make ci-early` (the sign-off
 command's early run on the placed database) and `make check-floorplan`. It prints `N passed, M
-failed` and exits non-zero on any failure. A clean run takes about 40 minutes on 15 cores.
+failed` and exits non-zero on any failure. A run on a clean clone took 25 minutes on 15 cores.
 
 Other targets: `make synth`, `make floorplan`, `make scan`, `make pdn`. A stage is redone when the
 content of its inputs changes. `THREADS` (default 8) is pinned in every stage so runs repeat
