@@ -17,12 +17,15 @@ export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
-# Booth-coded multipliers in place of the flow's Kogge-Stone carries, which cost about 10,000
-# cells here (123,300 against 113,200 logic cells on the same RTL) and the block must stay under
-# the specification's cell ceiling
+# Any value here keeps the flow's Kogge-Stone carry map out, and Yosys then uses its own Brent-Kung
+# carries. Booth recoding itself changes nothing on this RTL. We keep Brent-Kung for area, because
+# Kogge-Stone took 10,172 more logic cells and 4.5% more cell area for 0.4 to 1.0 ns of slack in
+# stages E1 to S1 and 0.03 ns in S2 (run synthesis_settings).
 export SYNTH_OPERATIONS_ARGS = -booth
 
-# The default ABC script gives slow logic on this kit; the area script maps for delay
+# The flow's area script maps for delay against the clock period. It is kept for timing and area,
+# since the default script left S1 with 0.168 ns of slack against 1.588 and took 8.5% more cell
+# area (run synthesis_settings).
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8695
 export REMOVE_ABC_BUFFERS = 1

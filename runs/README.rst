@@ -99,3 +99,12 @@ them, for the command's ``record`` check.
      - 0
      - 130 router violations
      - 55.0% of 2840 x 1886 um core
+   * - `synthesis_settings <synthesis_settings.rst>`_
+     - 57ceaca, three synthesis settings
+     - synthesis
+     - 1.138 (synthesized netlist, settings kept)
+     - 0.0
+     - not run
+     - not run
+     - not run
+     - 108,110 logic cells
