@@ -645,7 +645,14 @@ In the RTL ``scan_in`` is unused and ``scan_out`` is tied to 0.
 * Each ``scan_out`` is the chain's tail gated by ``test_mode``, so the scan outputs are constant in
   function.
 
-In shift mode both clocks run at 25 MHz, and every port is timed with 10 ns budgets against them.
+In shift mode both clocks run at 25 MHz, and every port is timed with 10 ns budgets. A port counts
+from the clock of the flops behind it: the APB ports and the ports of the ``pclk`` chain (chain 3 in
+the stitched design) from ``pclk``, and every other port from ``clk``.
+
+In shift every scan flop takes ``SCD``, so the shift constraints drop the hold checks at the ``D``
+pins that the settings and status handshakes reach from the other clock. Those pins matter only in
+capture, and a capture cycle pulses one of the two clocks at a time, so the paths between the two
+trees are never timed as one clock.
 
 
 Floorplan

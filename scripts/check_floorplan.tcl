@@ -268,6 +268,7 @@ proc scan_flop_of {driver} {
 set chain_problems {}
 set gate_problems {}
 set chain_lengths {}
+set chain_clock {}
 set chain_of {}
 set repeated {}
 set mixed {}
@@ -331,6 +332,7 @@ for {set index 0} {$index < 8} {incr index} {
     lappend mixed "chain $index ([dict keys $clocks])"
   }
   dict set chain_lengths $index [llength $flops]
+  dict set chain_clock $index [lindex [dict keys $clocks] 0]
   dict lappend domain_lengths [lindex [dict keys $clocks] 0] [llength $flops]
 }
 set length_figure [join [lmap {index length} $chain_lengths {format "%d:%d" $index $length}] " "]
@@ -357,6 +359,24 @@ dict for {clock_name lengths} $domain_lengths {
 }
 verdict "chain lengths within 2 of each other in a domain" [expr {[llength $unbalanced] == 0 && [dict size $domain_lengths] > 0}] \
   "[expr {[llength $unbalanced] ? $unbalanced : "[dict size $domain_lengths] domains"}]"
+
+# The shift constraints budget the pclk chain's ports on pclk
+set shift_sdc [read [open $::env(PROJECT_ROOT)/constraints/greenshank_eq.shift.sdc]]
+set budgeted {}
+foreach direction {in out} {
+  if {[regexp "set apb_scan_$direction \\\[get_ports \\{scan_$direction\\\[(\\d+)\\\]\\}\\\]" $shift_sdc -> index]} {
+    lappend budgeted $index
+  }
+}
+set pclk_chains {}
+dict for {index length} $chain_lengths {
+  if {[dict exists $chain_clock $index] && [dict get $chain_clock $index] eq "pclk"} {
+    lappend pclk_chains $index
+  }
+}
+verdict "pclk chain ports budgeted on pclk in shift" \
+  [expr {[llength $pclk_chains] == 1 && [llength $budgeted] == 2 && [lsort -unique $budgeted] eq $pclk_chains}] \
+  "pclk chain [expr {[llength $pclk_chains] ? $pclk_chains : "none"}], shift constraints give pclk to scan_in/scan_out [expr {[llength $budgeted] ? [lsort -unique $budgeted] : "none"}]"
 
 # A synchronizer's first stage feeds its second stage and nothing else, and ends no chain
 set first_stages 0
