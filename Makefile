@@ -40,7 +40,7 @@ endef
 
 .DELETE_ON_ERROR:
 
-.PHONY: model ci-function ci-early signoff synth floorplan scan pdn place stitch cts groute route finish \
+.PHONY: model ci-function ci-early signoff synth floorplan scan pdn place stitch cts groute route antenna eco finish \
   clock-report check-floorplan scan-sim clean FORCE
 
 SYNTH_INPUTS = $(RTL_FILES) $(FUNC_SDC) $(FLOW_CONFIG) flow/synth_report.tcl
@@ -129,7 +129,7 @@ PYTHON_EXE ?= python3
 # The SRAM layouts' bit-cell kit holds empty cells by design
 GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
-$(BUILD)/9_final.odb: $(BUILD)/8_route.odb $(BUILD)/stamps/finish
+$(BUILD)/9_final.odb: $(BUILD)/8_2_eco.odb $(BUILD)/stamps/finish
 	$(TIMED_STAGE) flow/finish.tcl 2>&1 | tee $(BUILD)/logs/9_final.log
 	mkdir -p $(BUILD)/objects
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
@@ -140,13 +140,27 @@ $(BUILD)/9_final.odb: $(BUILD)/8_route.odb $(BUILD)/stamps/finish
 	  -rd out_file=$(BUILD)/9_final.gds -rd tech_file=$(BUILD)/objects/9_final.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/logs/9_final_gds.log
 
+$(BUILD)/stamps/antenna: FORCE
+	$(call stamp,$@,flow/antenna.tcl $(STAGE_COMMON),threads=$(THREADS))
+
+$(BUILD)/8_1_antenna.odb: $(BUILD)/8_route.odb $(BUILD)/stamps/antenna
+	$(TIMED_STAGE) flow/antenna.tcl 2>&1 | tee $(BUILD)/logs/8_1_antenna.log
+
+$(BUILD)/stamps/eco: FORCE
+	$(call stamp,$@,flow/eco.tcl $(STAGE_COMMON),threads=$(THREADS))
+
+$(BUILD)/8_2_eco.odb: $(BUILD)/8_1_antenna.odb $(BUILD)/stamps/eco
+	$(TIMED_STAGE) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/8_2_eco.log
+
 cts: $(BUILD)/6_cts.odb
 groute: $(BUILD)/7_groute.odb
 route: $(BUILD)/8_route.odb
+antenna: $(BUILD)/8_1_antenna.odb
+eco: $(BUILD)/8_2_eco.odb
 finish: $(BUILD)/9_final.odb
 
 # Skew, insertion delay, sinks and fanout of the clock trees on the furthest database
-CLOCK_DB ?= $(lastword $(wildcard $(BUILD)/6_cts.odb $(BUILD)/7_groute.odb $(BUILD)/8_route.odb $(BUILD)/9_final.odb))
+CLOCK_DB ?= $(lastword $(wildcard $(BUILD)/6_cts.odb $(BUILD)/7_groute.odb $(BUILD)/8_route.odb $(BUILD)/8_2_eco.odb $(BUILD)/9_final.odb))
 clock-report:
 	test -n "$(CLOCK_DB)"
 	CLOCK_STAGE=$(basename $(notdir $(CLOCK_DB))) $(STAGE) scripts/clock_report.tcl 2>&1 \

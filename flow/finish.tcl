@@ -2,7 +2,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set ::clock_tree_built 1
-load_stage 8_route
+load_stage 8_2_eco
 
 # Filler cells as the synthesis settings list them, which leave out decap cells
 set settings [read [open $project_root/flow/config.mk]]

@@ -324,6 +324,12 @@ close $report
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode scan_in[*]}]
+
+# Port buffers
+# Every data, reset and scan port gets a buffer of its own next to its pin, so that the block's
+# port timing does not depend on where the logic behind it sits. This waits for the chains, since
+# the scan outputs are tie cells until they are stitched.
+buffer_ports -inputs -outputs
 repair_design
 detailed_placement -max_displacement {1000 400}
 check_placement -verbose

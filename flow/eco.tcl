@@ -1,0 +1,109 @@
+# Timing ECO on the routed database: setup and hold repair on extracted parasitics, then only the
+# new and resized cells are legalized and their nets routed again
+source [file join [file dirname [info script]] common.tcl]
+
+set ::clock_tree_built 1
+load_stage 8_1_antenna
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set block [ord::get_db_block]
+
+# Extraction with the kit's OpenRCX rules, one SPEF for both corners
+set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+proc extract {name} {
+  global rcx_rules build_dir
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $rcx_rules
+  write_spef $build_dir/$name.spef
+  read_spef -corner slow $build_dir/$name.spef
+  read_spef -corner fast $build_dir/$name.spef
+}
+
+proc report_stage_timing {file} {
+  report_tns -digits 3 > $file
+  report_wns -digits 3 >> $file
+  set channel [open $file a]
+  foreach corner {slow fast} {
+    set line [format "%s corner: setup %.3f ns, hold %.3f ns" $corner \
+      [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
+    puts $channel $line
+    puts $line
+  }
+  close $channel
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+}
+
+extract 8_2_eco_before
+report_stage_timing $build_dir/reports/8_2_eco_before.rpt
+
+# Cells and masters before the repair
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+# Repair, with every existing cell held in place
+global_route -start_incremental
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+repair_design
+repair_timing -setup -setup_margin 0.02 -skip_last_gasp
+repair_timing -hold -hold_margin 0.03
+
+# Only new and resized cells may move
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+    lappend touched $inst
+  }
+}
+detailed_placement -max_displacement {200 100}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+puts "ECO: [llength $touched] new or resized cells"
+
+# The wires of every net on a touched cell are laid again
+set nets {}
+foreach inst $touched {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && $net ni $nets} {
+      lappend nets $net
+    }
+  }
+}
+foreach net $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO: [llength $nets] nets routed again"
+global_route -end_incremental
+detailed_route -output_drc $build_dir/reports/8_2_eco_drc.rpt -drc_report_iter_step 5 -verbose 1
+
+set violations 0
+if {[file exists $build_dir/reports/8_2_eco_drc.rpt]} {
+  set violations [llength [regexp -all -inline {violation type} [exec cat $build_dir/reports/8_2_eco_drc.rpt]]]
+}
+set antenna_nets [check_antennas -report_file $build_dir/reports/8_2_eco_antennas.rpt]
+puts "ECO routing violations: $violations, antenna nets: $antenna_nets"
+
+global_connect
+extract 8_2_eco_after
+report_stage_timing $build_dir/reports/8_2_eco_after.rpt
+if {$violations > 0 || $antenna_nets > 0} {
+  write_db $build_dir/8_2_eco_failed.odb
+  error "the ECO left $violations routing violations and $antenna_nets antenna nets"
+}
+save_stage 8_2_eco
