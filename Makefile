@@ -41,7 +41,7 @@ endef
 .DELETE_ON_ERROR:
 
 .PHONY: model ci-function ci-early signoff synth floorplan scan pdn place stitch cts groute route antenna eco finish \
-  clock-report check-floorplan scan-sim clean FORCE
+  clock-report check-floorplan check-pin-order check-pin-order-swap pin-tables scan-sim clean FORCE
 
 SYNTH_INPUTS = $(RTL_FILES) $(FUNC_SDC) $(FLOW_CONFIG) flow/synth_report.tcl
 SYNTH_SETTINGS = threads=$(THREADS) flow=$(FLOW_HOME) rtl=$(RTL_FILES)
@@ -58,8 +58,10 @@ synth: $(BUILD)/1_synth.odb
 
 STAGE_COMMON = flow/common.tcl $(FUNC_SDC)
 
+PIN_ORDER := constraints/greenshank_eq.pin_order
+
 $(BUILD)/stamps/floorplan: FORCE
-	$(call stamp,$@,flow/floorplan.tcl $(STAGE_COMMON),threads=$(THREADS))
+	$(call stamp,$@,flow/floorplan.tcl flow/pin_order.tcl $(PIN_ORDER) $(STAGE_COMMON),threads=$(THREADS))
 
 $(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.odb $(BUILD)/stamps/floorplan
 	$(STAGE) flow/floorplan.tcl 2>&1 | tee $(BUILD)/logs/2_floorplan.log
@@ -175,6 +177,36 @@ stitch: $(BUILD)/5_stitch.odb
 check-floorplan: $(BUILD)/5_stitch.odb
 	$(STAGE) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check_floorplan.log
 
+# Pins of a layout against the pin order file, by default the final one
+PIN_DB ?= $(BUILD)/9_final.odb
+check-pin-order: $(PIN_DB)
+	@mkdir -p $(BUILD)/logs
+	CHECK_DB=$(PIN_DB) PIN_ORDER=$(abspath $(PIN_ORDER)) $(STAGE) scripts/check_pin_order.tcl 2>&1 \
+	  | tee $(BUILD)/logs/check_pin_order_$(basename $(notdir $(PIN_DB))).log
+
+# The pin order check must fail when two pins trade places in the file
+PIN_SWAP_DIR := build/pin_order_swap
+check-pin-order-swap: $(PIN_DB)
+	rm -rf $(PIN_SWAP_DIR)
+	mkdir -p $(PIN_SWAP_DIR)
+	sed 's/^pins psel penable /pins penable psel /' $(PIN_ORDER) > $(PIN_SWAP_DIR)/greenshank_eq.pin_order
+	! cmp -s $(PIN_ORDER) $(PIN_SWAP_DIR)/greenshank_eq.pin_order
+	if CHECK_DB=$(PIN_DB) PIN_ORDER=$(abspath $(PIN_SWAP_DIR))/greenshank_eq.pin_order $(STAGE) \
+	    scripts/check_pin_order.tcl > $(PIN_SWAP_DIR)/check.log 2>&1; then \
+	  echo "FAIL: psel and penable exchanged, not caught"; exit 1; \
+	fi
+	grep '^FAIL' $(PIN_SWAP_DIR)/check.log
+	grep -q '^FAIL control in order' $(PIN_SWAP_DIR)/check.log
+	@echo "PASS: psel and penable exchanged, caught"
+
+# Pin tables of the integration notes, from the final database of the run named
+PIN_TABLES := doc/integration_pins.rst
+pin-tables: $(PIN_DB)
+	@test -n "$(PIN_RUN)" -a -n "$(PIN_COMMIT)" || { echo "give PIN_RUN and PIN_COMMIT of the database"; exit 1; }
+	@mkdir -p $(BUILD)/logs
+	PIN_RUN=$(PIN_RUN) PIN_COMMIT=$(PIN_COMMIT) PIN_TABLES=$(abspath $(PIN_TABLES)) CHECK_DB=$(PIN_DB) \
+	  $(STAGE) scripts/pin_tables.tcl 2>&1 | tee $(BUILD)/logs/pin_tables.log
+
 # Scan shift on the stitched netlist with the kit's cell models
 scan-sim: $(BUILD)/5_stitch.v $(BUILD)/reports/scan_chains.rpt
 	scripts/scan_shift_sim $(BUILD)/5_stitch.v $(BUILD)/reports/scan_chains.rpt 2>&1 | tee $(BUILD)/logs/scan_shift_sim.log
@@ -197,7 +229,7 @@ ci-early: $(BUILD)/5_stitch.odb
 # are written again from the final grid first, since the sign-off run reads them.
 signoff: $(BUILD)/9_final.odb
 	@failed=0; \
-	for target in check-floorplan scan-sim clock-report check-tm2 formal xcheck; do \
+	for target in check-floorplan check-pin-order scan-sim clock-report check-tm2 formal xcheck; do \
 	  $(MAKE) --no-print-directory $$target || { echo "FAIL $$target"; failed=1; }; \
 	done; \
 	$(MAKE) --no-print-directory ir-sources IR_DB=$(BUILD)/9_final.odb || { echo "FAIL ir-sources"; failed=1; }; \

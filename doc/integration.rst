@@ -33,26 +33,24 @@ routed block with its extracted parasitics.
 Pins
 ====
 
-Every signal pin is on Metal1 to Metal5, on the side given below, so that each interface meets its
-partner without crossing the block. Within each of the three interfaces the pins are in this order:
+Each interface has its pins on the edge that faces its partner, so no interface crosses the block.
+The level stream is on the north edge, centered on the level input between the two macros of the
+northern row. The LLR stream is on the south edge, between the list macros and the LLR buffer,
+beside the output registers. The pass-through bus enters on the west edge and leaves on the east
+edge, both on Metal5 at the height of the second macro row. Every output pin is at the height of
+its input pin, so each bit crosses the block on one horizontal track. The APB port, the clocks and
+resets and the scan pins are on the west edge, below the pass-through.
 
-Level stream, north edge, from west to east
-  ``lvl_valid``, ``lvl_ready``, ``lvl_data[0]`` to ``lvl_data[143]``. The group is centered on the
-  level input, between the two macros of the northern row.
+Within every group the pins are evenly spaced and in bus order. For example, on the north edge
+``lvl_data[0]`` is the westernmost pin, ``lvl_data[143]`` is followed by ``lvl_valid`` and
+``lvl_ready`` at the east end, and on the west edge ``pass_in_data[0]`` is the lowest pass-through
+pin with ``pass_in_valid`` above ``pass_in_data[127]``. The order, edge, layer and pitch of every
+group are written once in the pin order file (``constraints/greenshank_eq.pin_order``). The
+floorplan places the pins from it, and ``make check-pin-order`` holds the final layout to it.
 
-LLR stream, south edge, from west to east
-  ``llr_valid``, ``llr_ready``, ``llr_data[0]`` to ``llr_data[31]``. The group lies between the list
-  macros and the LLR buffer, beside the output registers.
+The tables below are generated from the final layout of the run that they name.
 
-Pass-through, west edge in and east edge out, from north to south
-  ``pass_in_valid``, ``pass_in_data[0]`` to ``pass_in_data[127]`` on the west edge, and
-  ``pass_out_valid``, ``pass_out_data[0]`` to ``pass_out_data[127]`` on the east edge, in the same
-  order. Each output pin is at the height of its input pin, so every bit crosses the block on one
-  horizontal track. The group is at the height of the second macro row.
-
-The APB port, ``clk``, ``rst_n``, ``pclk``, ``presetn``, ``test_mode``, ``scan_en``, ``scan_in`` and
-``scan_out`` are also on the west edge, south of the pass-through. The LEF gives every pin's exact
-position.
+.. include:: integration_pins.rst
 
 
 Clocks and resets

@@ -31,7 +31,6 @@ set list_channel 80.0
 # Pass-through band across row N2 on Metal5, measured from the row's lower edge
 set pass_band_low 60.0
 set pass_band_high 180.0
-set pass_pin_pitch 0.84
 
 # Routing
 set min_routing_layer Metal2

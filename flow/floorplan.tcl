@@ -73,59 +73,66 @@ dict for {role inst} $roles {
     [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
 }
 
-# Pins: evenly along one side from a start position, in the given order
-proc place_pin_run {names side layer start pitch} {
-  global die_width die_height
-  set position $start
-  foreach name $names {
-    switch $side {
+# Pins: the groups of the pin order file, each centred on the logic it serves
+source [file join [file dirname [info script]] pin_order.tcl]
+set pin_order $project_root/constraints/greenshank_eq.pin_order
+set list_width [expr {double([[[dict get $roles C0] getMaster] getWidth]) / $dbu}]
+set band_centre [expr {$core_y + $row_n2_y + ($pass_band_low + $pass_band_high) / 2}]
+
+# Group centres along their edges. The pass-through groups share one, so every bit crosses on its
+# own Metal5 track at one height.
+set pin_centres [dict create \
+  level_stream [expr {$core_x + $core_width / 2}] \
+  llr_stream [expr {$core_x + ($list_width + $east_x) / 2}] \
+  pass_in $band_centre \
+  pass_out $band_centre \
+  control [expr {$core_y + $core_height / 2 - 60}]]
+
+# Every signal port in exactly one group, and no group pin missing from the netlist
+set pin_groups [read_pin_order $pin_order]
+set ordered {}
+foreach group $pin_groups {
+  foreach pin [dict get $group pins] { dict set ordered $pin 1 }
+}
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+  if {![dict exists $ordered [$bterm getName]]} {
+    error "port [$bterm getName] is in no group of $pin_order"
+  }
+  dict unset ordered [$bterm getName]
+}
+if {[dict size $ordered]} {
+  error "pins of $pin_order that the netlist lacks: [dict keys $ordered]"
+}
+
+foreach group $pin_groups {
+  set name [dict get $group group]
+  set edge [dict get $group edge]
+  set pitch [dict get $group pitch]
+  set pins [dict get $group pins]
+  if {![dict exists $pin_centres $name]} {
+    error "pin group $name of $pin_order has no place in the floorplan"
+  }
+
+  # Start on the cell grid along north and south, on the track grid along west and east
+  set grid [expr {$edge in {north south} ? $site_width : 0.42}]
+  set position [snap [expr {[dict get $pin_centres $name] - [llength $pins] * $pitch / 2}] $grid]
+  if {[dict get $group from] in {north east}} {
+    set pins [lreverse $pins]
+  }
+  foreach pin $pins {
+    switch $edge {
       north { set location [list $position $die_height]; set size {0.2 1.0} }
       south { set location [list $position 0]; set size {0.2 1.0} }
       west  { set location [list 0 $position]; set size {1.0 0.2} }
       east  { set location [list $die_width $position]; set size {1.0 0.2} }
     }
-    place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
+    place_pin -pin_name $pin -layer [dict get $group layer] -location $location -pin_size $size \
+      -force_to_die_boundary
     set position [expr {$position + $pitch}]
   }
-  return $position
+  puts "pins $name: [llength $pins] on the $edge edge, [dict get $group layer], pitch $pitch um"
 }
-
-proc bus {name width} {
-  set bits {}
-  for {set i 0} {$i < $width} {incr i} { lappend bits "$name\[$i\]" }
-  return $bits
-}
-
-# North: level stream, centred in the gap of row N1
-set level_pins [concat [bus lvl_data 144] lvl_valid lvl_ready]
-set north_pitch 2.88
-set north_start [snap [expr {$core_x + $core_width / 2 - [llength $level_pins] * $north_pitch / 2}] 0.48]
-place_pin_run $level_pins north Metal2 $north_start $north_pitch
-
-# South: LLR stream, centred between the list banks and the LLR buffer
-set list_width [expr {double([[[dict get $roles C0] getMaster] getWidth]) / $dbu}]
-set llr_pins [concat [bus llr_data 32] llr_valid llr_ready]
-set south_centre [expr {$core_x + ($list_width + $east_x) / 2}]
-set south_start [snap [expr {$south_centre - [llength $llr_pins] * $north_pitch / 2}] 0.48]
-place_pin_run $llr_pins south Metal2 $south_start $north_pitch
-
-# Pass-through on Metal5 across row N2, west in and east out at the same heights
-set pass_in_pins [concat [bus pass_in_data 128] pass_in_valid]
-set pass_out_pins [concat [bus pass_out_data 128] pass_out_valid]
-set band_centre [expr {$core_y + $row_n2_y + ($pass_band_low + $pass_band_high) / 2}]
-set pass_start [snap [expr {$band_centre - [llength $pass_in_pins] * $pass_pin_pitch / 2}] 0.42]
-place_pin_run $pass_in_pins west Metal5 $pass_start $pass_pin_pitch
-place_pin_run $pass_out_pins east Metal5 $pass_start $pass_pin_pitch
-
-# West, below row N2: APB, then clocks and resets, then scan
-set west_pitch 3.36
-set apb_pins [concat psel penable pwrite [bus paddr 8] [bus pwdata 32] [bus prdata 32] pready pslverr]
-set clock_pins {clk rst_n pclk presetn}
-set scan_pins [concat test_mode scan_en [bus scan_in 8] [bus scan_out 8]]
-set west_pins [concat $apb_pins $clock_pins $scan_pins]
-set west_centre [expr {$core_y + $core_height / 2 - 60}]
-set west_start [snap [expr {$west_centre - [llength $west_pins] * $west_pitch / 2}] 0.42]
-place_pin_run [lreverse $west_pins] west Metal3 $west_start $west_pitch
 
 report_design_area
 save_stage 2_floorplan

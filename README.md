@@ -56,7 +56,8 @@ Closed:
 - Own checks that the sign-off command does not make: proofs (SBY) that every tree register holds in
   the cycle after a stall and that the pass-through delays by exactly two cycles, a four-state
   Icarus run in which no control output is unknown after reset, no shapes on TopMetal2, the IR
-  sources at the chip's TopMetal2 crossings, and the clock figures (skew, insertion, fanout).
+  sources at the chip's TopMetal2 crossings, the clock figures (skew, insertion, fanout), and the
+  layout's pins against the pin order file.
 
 Open (each is in `signoff/pending`):
 - Setup and hold after routing, slews and capacitances at the SRAM pins, port buffers, clock-pin
@@ -73,19 +74,28 @@ The test command, which CI runs:
 It runs `make model` (model tests and the vectors held to the model), `make ci-function` (the
 sign-off command's lock, design, bench, coverage and mutants checks), `make stitch` (ORFS synthesis,
 then the Tcl stages floorplan, scan, power grid, placement and scan stitching), `make ci-early` (the
-sign-off command's early run on the stitched database), `make check-floorplan`, `make scan-sim`,
-`make formal` (the short proofs) and `make xcheck`. It prints `N passed, M failed` and exits non-zero
-on any failure. A run on a clean clone took 36 minutes on 15 cores.
+sign-off command's early run on the stitched database), `make check-floorplan`, `make check-pin-order`
+on the stitched database, `make scan-sim`, `make formal` (the short proofs) and `make xcheck`. The
+flow and the checks on its database form one lane, and the model and function checks and the proofs
+and four-state run go in two lanes beside it. Each step writes its log to `build/ci/`. The run ends
+with a summary of every step and the last lines of each failed step's log, prints
+`N passed, M failed` and exits non-zero on any failure. Run one after the other, the steps took
+36 minutes on a clean clone on 15 cores. Side by side, the flow lane sets the length, and the whole
+run has not been timed in this form yet.
 
 `make signoff` builds everything from the sources to GDS (stages `cts`, `groute`, `route` and
-`finish` after `stitch`), then runs the own checks (floorplan and scan targets, scan shift, clock
-figures, TopMetal2, proofs, four-state run), writes the IR sources from the final grid and runs
+`finish` after `stitch`), then runs the own checks (floorplan and scan targets, pin order, scan shift,
+clock figures, TopMetal2, proofs, four-state run), writes the IR sources from the final grid and runs
 `signoff run signoff/greenshank_eq.toml` in full. Each stage saves a database in `build/flow/`, and
 a stage is redone when the content of its inputs changes. `THREADS` (default 8) is pinned in every
 stage so runs repeat exactly.
 
 Checks that are seen to fail on a bad input: `make formal-mutants` (each proof on a mutated copy of
-the RTL) and `make xcheck-mutant` (a control register without its reset).
+the RTL), `make xcheck-mutant` (a control register without its reset) and `make check-pin-order-swap`
+(two pins exchanged in a copy of the pin order file).
+
+`make pin-tables PIN_RUN=rNN PIN_COMMIT=HASH` writes the pin tables of the integration notes from the
+final database of that run.
 
 ## Tools
 
@@ -105,9 +115,9 @@ the RTL) and `make xcheck-mutant` (a control register without its reset).
 | `tb/` | the self-checking top-level bench, proofs (`tb/formal`), four-state run (`tb/xcheck`), scan shift bench (`tb/scan`) |
 | `model/` | the reference model, its tests and the vector writer |
 | `tests/cases/` | vectors written by the model |
-| `constraints/` | SDC for the `func` and `shift` modes |
+| `constraints/` | SDC for the `func` and `shift` modes, pin order |
 | `flow/` | ORFS synthesis settings and the Tcl stages |
-| `scripts/` | own checks: floorplan and scan targets, scan shift, clock figures, IR sources, TopMetal2 |
+| `scripts/` | own checks: floorplan and scan targets, pin order, scan shift, clock figures, IR sources, TopMetal2; pin tables |
 | `signoff/` | sign-off configuration, the specification's limits, pending items |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table and records |
