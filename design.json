@@ -74,7 +74,7 @@
       "+test=settings",
       "+test=reset_core",
       "+test=reset_apb",
-      "+test=reset_both",
+      "+test=reset_both +verilator+rand+reset+2",
       "+test=blockends"
     ]
   },

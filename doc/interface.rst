@@ -329,47 +329,72 @@ After a reset is released, its synchronizer holds the domain for two more edges 
 * ``pready`` rises at the third rising edge of ``pclk`` after ``presetn`` is released, with the same
   margin. An access whose setup phase comes in the first cycle after that behaves like any other.
   An access already waiting in its access phase completes in the first cycle with ``pready`` high,
-  with the read data and response of its address.
-* After a core reset, CONFIG is unchanged and is sent again by the next settings transfer. No burst
-  enters the tree before that transfer completes, but level words are taken and stored meanwhile.
-  STATUS reads return the value copied before the reset until the first status transfer after it.
+  with the read data and response of its address, and a write to CONFIG takes effect in that cycle.
+* After a core reset, CONFIG is unchanged and is sent again by the next settings transfer, which the
+  core copies within 20 ``pclk`` cycles after ``lvl_ready`` rises. No burst enters the tree before
+  that copy, but level words are taken and stored meanwhile. STATUS reads return the value copied
+  before the reset until the first status transfer after it.
 * After an APB reset, CONFIG reads its defaults at once. The core keeps its active settings until
-  the next settings transfer brings the defaults.
+  the next settings transfer brings the defaults, within 20 ``pclk`` cycles after ``pready`` rises.
+  A CONFIG write in that time reaches the core as any other write does.
 * A burst cut by a core reset is lost, on both streams. The LLR stream may stop in the middle of a
   burst, and the next word after the reset is a header.
+
+Either reset can fall in any cycle of a settings or a status transfer. The side that stays out of
+reset then completes the transfer or waits for the next one, and it never copies data that is
+changing. The bounds above hold whichever cycle the reset meets. A transfer cut by the reset can
+still land on the other side after the reset, with the data it started with. So after a core reset
+the core may first take the value that CONFIG held before its latest write, if that write is less
+than 20 ``pclk`` cycles old, and STATUS may take one more copy of the state from before the reset.
 
 
 Requests that meet
 ==================
 
-This section gives the outcome wherever two requests can meet on one address or resource.
+This section gives the outcome wherever two requests can meet on one address or resource. Cycles
+are cycles of ``clk`` unless ``pclk`` is named.
 
 CONFIG write during a settings transfer
   The register takes the new value at the end of the write's access phase, and a read returns it
-  from then on. The transfer in flight carries the value that was loaded when it started, which is
-  the old one. The next transfer carries the new one. A write at the same edge as a transfer start
-  counts as in flight. Of several writes in quick succession the core is only sure to see the last.
+  from then on. A settings transfer carries the value that CONFIG had at the ``pclk`` edge where it
+  started, so a write at that edge or later is carried by the next transfer. Transfers start one
+  after the other, about every seven ``pclk`` cycles and at most every ten, so the written value is
+  the core's active settings within 20 ``pclk`` cycles whichever cycle of a transfer the write
+  meets. Of several writes in quick succession the core may take any of the earlier values for
+  a while, and it ends with the last.
 
-STATUS read while a status transfer completes
-  The read returns the STATUS copy as it stood at the edge that ends the setup phase. A transfer
-  that lands at that edge or later is seen by the next read. Every field of one read comes from the
-  same transfer.
+STATUS read during a status transfer
+  The read returns the STATUS copy as it stood just before the ``pclk`` edge that ends the setup
+  phase. A transfer that lands at that edge or later is seen by the next read. Every field of one
+  read comes from the same transfer, and without a reset in between a later read never returns an
+  older copy.
 
-Settings copy and burst entry in the same cycle
-  A burst that enters the tree at the edge where the core copies new settings gets the previous
-  settings. The same holds for the *configured* flag, so the first burst after a core reset enters
-  at least one cycle after the first settings copy.
+Burst entry during a settings copy
+  The core copies each settings transfer at one edge. A burst that enters the tree at that edge gets
+  the previous settings, and one that enters later gets the new ones. It keeps them for all 18 blocks.
+  The *configured* flag is set at the same edge, so the first burst after a core reset enters at
+  least one cycle after the first copy and uses the copied settings. Seen at the ports, a burst whose
+  first word is taken 20 ``pclk`` cycles or more after the end of a CONFIG write uses the written
+  value. An earlier burst uses the old or the new settings, in every word of the burst.
 
-Level buffer, write and read of one region
-  The level input writes region r while the tree reads it. The tree reads level k only after the
-  level input has written it, and never in the same cycle. If the next level of a slot is not yet
-  written the tree stalls. A region is written for a new burst only after the tree has read level
-  143 of the old one. Writes and reads of different addresses in the same cycle both take effect.
+Level buffer, write and read of one address
+  The two-port macros do not arbitrate, and a read of the address that is written at the same edge
+  would return undefined data. The design never does this. The tree reads level k of a region only
+  when the level count of that region, as it stood at the end of the previous cycle, is above k. The
+  count rises at the edge that writes level k, so the read comes two cycles after the write at the
+  earliest. A slot whose next level is not written yet stalls the tree. A region takes the first row
+  of a new burst only after the tree has read level 143 of the old one, again two cycles later at the
+  earliest, because the release and the count take a cycle each. A write and a read of different
+  addresses in the same cycle both take effect.
 
-List macros
+List macros, write and read in the same cycle
   The two single-port list macros work in ping-pong with one writer (the list writer) and one reader
-  (the LLR unit). A macro passes to the reader after its K-th write and back to the writer after its
-  K-th read, so the two never use the same macro in the same cycle.
+  (the LLR unit). A write and a read of one macro in the same cycle would collide, and the design
+  never does this. The writer starts a list only on a macro that is not full, and the reader reads
+  only a full one. A macro becomes full at the edge of its K-th write and is released at the edge of
+  its K-th read, and the other side starts its first access a cycle later. So at least one idle cycle
+  separates the last write from the first read, and the last read from the next write. The two banks
+  of entry registers in the LLR unit change hands in the same way.
 
 Block ends of the two slots in consecutive cycles
   The slots issue in different cycles, so their block ends never coincide, but they can be one
@@ -377,9 +402,9 @@ Block ends of the two slots in consecutive cycles
   order of their block ends. Both are written and read before either slot's next block end.
 
 LLR buffer regions
-  The LLR unit writes each region in level order. The LLR output reads a word only after it has been
-  written, never in the same cycle. A region is freed when its last word (level 143) has left the
-  port, and a new burst can claim it from the next cycle.
+  The LLR unit writes each region in level order. The LLR output reads a word in the cycle after its
+  write at the earliest, never in the same cycle. A region is free again from the second cycle after
+  its last word (level 143) has left the port, and a new burst can claim it from then on.
 
 Header queue
   The level input pushes a header when a burst's framing is final, and the LLR output pops it when

@@ -267,6 +267,13 @@ def case_settings(rng):
     return levels, [DEFAULT, DEFAULT, (11, 20), (11, 20)]
 
 
+# One burst twice, under the default settings and under (2, 9), so that a burst whose entry meets a
+# settings copy can be checked against both. About half of the LLR words differ, in every block.
+def case_entry(rng):
+    rows = channel_rows(rng, 0.8)
+    return with_flags(rows, 58) + with_flags(rows, 59), [DEFAULT, (2, 9)]
+
+
 # Lane corner blocks. Every lane expands the same level, or one lane a level of its own, so that a
 # fault in any one lane reaches the final list. A "sharp" block has four zero-diagonal levels (all
 # children tie), three levels exactly on the point (5, 3) that every survivor takes, and then the
@@ -493,6 +500,7 @@ CASE_BUILDERS = {
     "framing": (case_framing, 105),
     "settings": (case_settings, 106),
     "corners": (case_corners, 107),
+    "entry": (case_entry, 108),
 }
 
 

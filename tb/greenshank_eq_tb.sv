@@ -16,6 +16,7 @@ module greenshank_eq_tb;
   localparam int SETTINGS_WAIT_PCLK = 20;
   localparam int RESET_WAIT_PCLK = 30;
   localparam int STATUS_LATENCY_PCLK = 20;
+  localparam int ENTRY_SWEEP = 96;
   localparam realtime PCLK_PERIOD = 20ns;
   localparam realtime SKEW = 1ns;
 
@@ -124,12 +125,21 @@ module greenshank_eq_tb;
   int            entry_state [ENTRIES_MAX];
   int            entry_words [ENTRIES_MAX];
   longint        entry_done_cycle [ENTRIES_MAX];
+  realtime       entry_first_time [ENTRIES_MAX];
+
+  // A burst that may take either of two settings is checked against a second expectation, the same
+  // levels under the other settings, and must match one of the two in every word
+  int            entry_alternate [ENTRIES_MAX];
+  bit            entry_alternate_required [ENTRIES_MAX];
+  bit            entry_main_match [ENTRIES_MAX];
+  bit            entry_alternate_match [ENTRIES_MAX];
 
   // Output checker state
   int            next_out = 0;
   int            current_entry = -1;
   int            current_level = 0;
   bit            skip_to_header = 1'b0;
+  bit            ignore_outputs = 1'b0;
 
   // Level driver state
   int            sending_entry = -1;
@@ -137,6 +147,8 @@ module greenshank_eq_tb;
   bit            gaps_enabled = 1'b0;
   int            gap_percent = 0;
   int            gap_max = 1;
+  int            paced_gap = -1;
+  int            paced_step = 0;
   int            ready_percent = 100;
   int            ready_hold_percent = 0;
   int            ready_hold_max = 1;
@@ -160,6 +172,8 @@ module greenshank_eq_tb;
   realtime       status_settled = 0.0;
   bit            status_monitor = 1'b0;
   int            status_samples = 0;
+  logic [31:0]   status_previous = '0;
+  bit            status_previous_valid = 1'b0;
   semaphore      apb_bus = new(1);
 
   // Random streams
@@ -364,6 +378,10 @@ module greenshank_eq_tb;
   function automatic void take_word(input logic [31:0] word);
     int found;
     logic [31:0] expected;
+    logic [31:0] alternate;
+    if (ignore_outputs) begin
+      return;
+    end
     if (word[31]) begin
       if (current_entry >= 0) begin
         fail($sformatf("header %08h arrived inside %s burst %0d (tag %0d) after %0d of %0d words",
@@ -405,6 +423,8 @@ module greenshank_eq_tb;
       current_level = 0;
       entry_state[found] = RECEIVING;
       entry_words[found] = 1;
+      entry_main_match[found] = !entry_alternate_required[found];
+      entry_alternate_match[found] = entry_alternate[found] >= 0;
       expected = expect_mem[expect_base[entry_case[found]] + BURST_WORDS * entry_burst[found]];
       if (word !== expected) begin
         fail($sformatf("%s burst %0d header: expected %08h (tag %0d short %0b long %0d), got %08h (tag %0d short %0b long %0b)",
@@ -433,7 +453,18 @@ module greenshank_eq_tb;
         return;
       end
       expected = expect_mem[expect_base[entry_case[current_entry]] + BURST_WORDS * entry_burst[current_entry] + 1 + current_level];
-      if (word !== expected) begin
+      if (entry_alternate[current_entry] >= 0) begin
+        alternate = expect_mem[entry_alternate[current_entry] + 1 + current_level];
+        entry_main_match[current_entry] &= word === expected;
+        entry_alternate_match[current_entry] &= word === alternate;
+        if (!entry_main_match[current_entry] && !entry_alternate_match[current_entry]) begin
+          fail($sformatf("%s burst %0d (tag %0d) level %0d: got %08h (LLR%s), expected %08h under the new settings%s, in every word of the burst",
+                         case_name[entry_case[current_entry]], entry_burst[current_entry], entry_tag[current_entry],
+                         current_level, word, llr_text(word), alternate,
+                         entry_alternate_required[current_entry] ? "" : $sformatf(" or %08h under the old ones", expected)));
+          entry_alternate_match[current_entry] = 1'b1;
+        end
+      end else if (word !== expected) begin
         fail($sformatf("%s burst %0d (tag %0d) level %0d: expected %08h (LLR%s), got %08h (LLR%s)",
                        case_name[entry_case[current_entry]], entry_burst[current_entry], entry_tag[current_entry],
                        current_level, expected, llr_text(expected), word, llr_text(word)));
@@ -567,6 +598,9 @@ module greenshank_eq_tb;
     entry_tag[e] = expect_mem[expect_base[c] + BURST_WORDS * b][5:0];
     entry_required[e] = 1'b1;
     entry_first_accepted[e] = 1'b0;
+    entry_first_time[e] = 0.0;
+    entry_alternate[e] = -1;
+    entry_alternate_required[e] = 1'b0;
     entry_state[e] = PENDING;
     entry_words[e] = 0;
     entry_done_cycle[e] = 0;
@@ -605,6 +639,10 @@ module greenshank_eq_tb;
 
   // Level stream driver
   function automatic int next_gap();
+    if (paced_gap >= 0) begin
+      paced_step++;
+      return paced_gap + paced_step % 6;
+    end
     if (!gaps_enabled) begin
       return 0;
     end
@@ -638,6 +676,7 @@ module greenshank_eq_tb;
       send_word(level_mem[level_base[c] + i], next_gap());
       if (e >= 0 && i == case_start[c][entry_burst[e]]) begin
         entry_first_accepted[e] = 1'b1;
+        entry_first_time[e] = $realtime - SKEW;
       end
     end
     sending_entry = -1;
@@ -808,6 +847,8 @@ module greenshank_eq_tb;
       current_entry = -1;
     end
     skip_to_header = 1'b0;
+    ignore_outputs = 1'b0;
+    status_previous_valid = 1'b0;
     frame_active = 1'b0;
     frame_count = 0;
     seen_discard = 1'b0;
@@ -869,6 +910,7 @@ module greenshank_eq_tb;
     realtime settled;
     int sent_low;
     int sent_high;
+    logic [15:0] sent_step;
     apb_transfer(1'b0, ADDR_STATUS, 32'd0, value, error, setup_end);
     if (!status_monitor) begin
       return;
@@ -910,6 +952,19 @@ module greenshank_eq_tb;
     if (value[1] !== 1'b1 && long_time >= 0.0 && long_time <= settled) begin
       fail("STATUS misses a long burst whose header has left");
     end
+
+    // no read goes back to an older copy
+    if (status_previous_valid) begin
+      sent_step = value[31:16] - status_previous[31:16];
+      if (sent_step[15]) begin
+        fail($sformatf("STATUS went back from %08h to %08h", status_previous, value));
+      end
+      if ((status_previous[3:0] & ~value[3:0]) != 4'd0) begin
+        fail($sformatf("STATUS cleared a bit without a reset, from %08h to %08h", status_previous, value));
+      end
+    end
+    status_previous = value;
+    status_previous_valid = 1'b1;
   endtask
 
   initial begin : status_sampler
@@ -929,13 +984,14 @@ module greenshank_eq_tb;
     rst_n = 1'b1;
   endtask
 
-  // presetn asserted now, released at the first pclk edge three periods later,
-  // with a read of CONFIG whose setup phase is the first cycle out of reset or the last one in it
-  task automatic pulse_apb_reset(input bit early_setup);
+  // presetn asserted now, released at the first pclk edge three periods later, with a read of CONFIG,
+  // or a write, whose setup phase is the first cycle out of reset or the last one in it
+  task automatic pulse_apb_reset(input bit early_setup, input bit write = 1'b0, input logic [31:0] data = '0);
     realtime release_time;
     logic [31:0] value;
     logic error;
     presetn = 1'b0;
+    status_previous_valid = 1'b0;
     release_time = $realtime + 60ns;
     next_pclk();
     current_config = CONFIG_DEFAULT;
@@ -943,16 +999,21 @@ module greenshank_eq_tb;
       next_pclk();
     end
     if (early_setup) begin
-      apb_setup(1'b0, ADDR_CONFIG, 32'd0);
+      apb_setup(write, ADDR_CONFIG, data);
       next_pclk();
       presetn = 1'b1;
     end else begin
       presetn = 1'b1;
-      apb_setup(1'b0, ADDR_CONFIG, 32'd0);
+      apb_setup(write, ADDR_CONFIG, data);
       next_pclk();
     end
-    apb_access(1'b0, ADDR_CONFIG, value, error);
-    if (error !== 1'b0 || value !== CONFIG_DEFAULT) begin
+    apb_access(write, ADDR_CONFIG, value, error);
+    if (write) begin
+      current_config = data & CONFIG_MASK;
+      if (error !== 1'b0) begin
+        fail("first APB write after presetn: pslverr is set");
+      end
+    end else if (error !== 1'b0 || value !== CONFIG_DEFAULT) begin
       fail($sformatf("first APB read after presetn: CONFIG %08h pslverr %0b, expected %08h pslverr 0",
                      value, error, CONFIG_DEFAULT));
     end
@@ -978,15 +1039,41 @@ module greenshank_eq_tb;
     check_status();
   endtask
 
+  // Back-to-back STATUS reads, the first with its setup phase in the first cycle with pready high. Until a
+  // status transfer lands they must read zero, and after it the state of a core that has sent nothing.
+  task automatic status_from_first_cycle();
+    logic [31:0] value;
+    logic error;
+    do begin
+      next_pclk();
+    end while (pready !== 1'b1);
+    for (int i = 0; i < 8; i++) begin
+      apb_setup(1'b0, ADDR_STATUS, 32'd0);
+      next_pclk();
+      apb_access(1'b0, ADDR_STATUS, value, error);
+      if (error !== 1'b0 || (value & ~32'h0000_0008) !== 32'd0) begin
+        fail($sformatf("STATUS read %0d after power-up: %08h pslverr %0b, expected 0 or 8", i, value, error));
+      end
+    end
+  endtask
+
+  // Both resets at their minimum length of three cycles of their own clock, from whatever state the
+  // simulator starts in (random with +verilator+rand+reset+2)
   task automatic power_up();
     #(1ns);
     rst_n = 1'b0;
     presetn = 1'b0;
-    repeat (4) next_pclk();
-    next_clk();
-    rst_n = 1'b1;
-    next_pclk();
-    presetn = 1'b1;
+    fork
+      begin
+        repeat (3) next_clk();
+        rst_n = 1'b1;
+      end
+      begin
+        repeat (3) next_pclk();
+        presetn = 1'b1;
+        status_from_first_cycle();
+      end
+    join
     next_clk();
     checks_enabled = 1'b1;
     progress_cycle = cycle;
@@ -1111,7 +1198,74 @@ module greenshank_eq_tb;
       fail("bursts 0 and 1 are not both in flight at the settings change");
     end
     send_bursts(c, 2, case_bursts[c], 1'b1);
+    wait_outputs_done();
+    config_during_transfer();
+    entry_sweep();
     finish_traffic();
+  endtask
+
+  // CONFIG written twice, the second time 0 to 35 pclk cycles after the first, so that the second write
+  // falls in every cycle of a settings transfer; the burst that follows must use the second value
+  task automatic config_during_transfer();
+    int c;
+    int b;
+    logic [31:0] first_value;
+    c = load_case("clip");
+    for (int gap = 0; gap < 36; gap++) begin
+      b = gap % case_bursts[c];
+      first_value = case_settings[c][(b + 5) % case_bursts[c]];
+      wait_outputs_done();
+      apb_write(ADDR_CONFIG, first_value, 1'b0);
+      repeat (gap) next_pclk();
+      program_settings(case_settings[c][b]);
+      send_burst(c, b);
+    end
+  endtask
+
+  // CONFIG changed with the tree idle, then a burst sent 0 to 47 clk cycles later, so that its entry
+  // into the tree meets the settings copy in the core. The burst must use the old or the new settings
+  // in every word, and the new ones if its first word came 20 pclk cycles after the write.
+  task automatic entry_sweep();
+    int c;
+    int old_index;
+    int new_index;
+    int e;
+    int took_old;
+    int took_new;
+    realtime written;
+    int entries [ENTRY_SWEEP];
+    c = load_case("entry");
+    wait_outputs_done();
+    program_settings(case_settings[c][0]);
+    old_index = 0;
+    for (int i = 0; i < ENTRY_SWEEP; i++) begin
+      new_index = 1 - old_index;
+      wait_outputs_done();
+      apb_write(ADDR_CONFIG, case_settings[c][new_index], 1'b0);
+      written = $realtime - SKEW;
+      current_config = case_settings[c][new_index];
+      repeat (i % 48) next_clk();
+      e = new_entry(c, old_index);
+      entry_alternate[e] = expect_base[c] + BURST_WORDS * new_index;
+      entries[i] = e;
+      send_range(c, case_start[c][old_index], burst_end(c, old_index), e);
+      entry_alternate_required[e] = entry_first_time[e] >= written + SETTINGS_WAIT_PCLK * PCLK_PERIOD;
+      old_index = new_index;
+    end
+    wait_outputs_done();
+    took_old = 0;
+    took_new = 0;
+    for (int i = 0; i < ENTRY_SWEEP; i++) begin
+      if (entry_alternate_match[entries[i]]) begin
+        took_new++;
+      end else begin
+        took_old++;
+      end
+    end
+    $display("entry sweep: %0d bursts took the old settings, %0d the new ones", took_old, took_new);
+    if (took_old == 0 || took_new == 0) begin
+      fail("the entry sweep never crossed the settings copy");
+    end
   endtask
 
   // Pairs of workload bursts, the second one sent a few cycles after the first one's last word,
@@ -1135,7 +1289,20 @@ module greenshank_eq_tb;
       repeat (delays[pair]) next_clk();
       send_burst(c, b + 1);
     end
+    levels_just_in_time(c);
     finish_traffic();
+  endtask
+
+  // Three bursts at one word every 5 to 10 cycles, slower than the tree, which then reads each level
+  // as soon as it may after its write, in every cycle of the level loop. Their regions still hold
+  // older bursts, so a read that came too early would take a stale row.
+  task automatic levels_just_in_time(input int c);
+    wait_outputs_done();
+    paced_gap = 4;
+    for (int b = 0; b < 3; b++) begin
+      send_burst(c, b);
+    end
+    paced_gap = -1;
   endtask
 
   task automatic test_reset_core();
@@ -1218,7 +1385,39 @@ module greenshank_eq_tb;
     if (b < 6) begin
       fail($sformatf("only %0d workload bursts were sent wholly after a reset", b));
     end
+    core_reset_sweep();
     finish_traffic();
+  endtask
+
+  // Both resets, CONFIG written at once, then rst_n alone 0 to 95 clk cycles after the write, so that
+  // its assertion falls in every cycle of the first settings and status transfers. The core must take
+  // CONFIG again, and a burst offered while rst_n is still low is taken in the first ready cycle and
+  // waits for the settings.
+  task automatic core_reset_sweep();
+    int c;
+    int b;
+    realtime written;
+    c = load_case("clip");
+    for (int offset = 0; offset < 96; offset++) begin
+      b = offset % case_bursts[c];
+      wait_outputs_done();
+      both_resets(0);
+      apb_write(ADDR_CONFIG, case_settings[c][b], 1'b0);
+      written = $realtime - SKEW;
+      current_config = case_settings[c][b];
+      repeat (offset) next_clk();
+      fork
+        pulse_core_reset();
+        begin
+          while ($realtime < written + SETTINGS_WAIT_PCLK * PCLK_PERIOD) begin
+            next_clk();
+          end
+          send_burst(c, b);
+        end
+      join
+      wait_outputs_done();
+      check_status();
+    end
   endtask
 
   task automatic test_reset_apb();
@@ -1265,7 +1464,59 @@ module greenshank_eq_tb;
       next_clk();
       send_bursts(workload, i % case_bursts[workload], i % case_bursts[workload] + 1, 1'b0);
     end
+
+    // presetn alone while bursts stream in and out
+    wait_outputs_done();
+    next_clk();
+    fork
+      send_bursts(workload, 0, 6, 1'b0);
+      begin
+        for (int round = 0; round < 4; round++) begin
+          wait_random_cycles(150, 500);
+          $display("presetn pulsed at cycle %0d, input at level %0d, output at level %0d",
+                   cycle, sending_offset, current_entry >= 0 ? current_level : -1);
+          pulse_apb_reset(round % 2 == 1);
+        end
+      end
+    join
+    wait_outputs_done();
+    check_status();
+
+    apb_reset_sweep(workload);
     finish_traffic();
+  endtask
+
+  // Both resets, CONFIG written at once, then presetn alone 0 to 31 pclk cycles after the write, so that
+  // its assertion falls in every cycle of the first settings and status transfers. Within 20 pclk cycles
+  // after the first access out of reset, the core must have the defaults, or the value of a write that
+  // waited for pready or came in the first cycle.
+  task automatic apb_reset_sweep(input int workload);
+    int c;
+    int b;
+    c = load_case("clip");
+    for (int offset = 0; offset < 32; offset++) begin
+      b = offset % case_bursts[c];
+      wait_outputs_done();
+      both_resets(0);
+      apb_write(ADDR_CONFIG, case_settings[c][(b + 1) % case_bursts[c]], 1'b0);
+      current_config = case_settings[c][(b + 1) % case_bursts[c]];
+      repeat (offset) next_pclk();
+      if (offset % 2 == 1) begin
+        pulse_apb_reset(offset % 4 == 1, 1'b1, case_settings[c][b]);
+        check_config(case_settings[c][b]);
+      end else begin
+        pulse_apb_reset(offset % 4 == 2);
+      end
+      repeat (SETTINGS_WAIT_PCLK) next_pclk();
+      next_clk();
+      if (offset % 2 == 1) begin
+        send_burst(c, b);
+      end else begin
+        send_burst(workload, b);
+      end
+      wait_outputs_done();
+      check_status();
+    end
   endtask
 
   task automatic both_resets(input int order);
@@ -1315,6 +1566,52 @@ module greenshank_eq_tb;
     endcase
   endtask
 
+  // The outputs are not checked until the core reset. The APB accesses stop before presetn, and the
+  // level words at the edge after rst_n falls.
+  task automatic scramble_then_reset(input int order);
+    bit stop_apb;
+    bit stop_level;
+    logic [31:0] value;
+    logic error;
+    realtime setup_end;
+    stop_apb = 1'b0;
+    stop_level = 1'b0;
+    ignore_outputs = 1'b1;
+    ready_percent = 60;
+    fork
+      begin
+        while (!stop_level) begin
+          lvl_valid = random_test() % 3 != 0;
+          lvl_data = {16'(random_test()), random_test(), random_test(), random_test(), random_test()};
+          lvl_data[136] = random_test() % 40 == 0;
+          lvl_data[137] = random_test() % 60 == 0;
+          @(posedge clk);
+          if (lvl_valid && lvl_ready === 1'b1) begin
+            progress_cycle = cycle;
+          end
+          #(SKEW);
+          stop_level = rst_n === 1'b0;
+        end
+        lvl_valid = 1'b0;
+      end
+      begin
+        while (!stop_apb) begin
+          apb_transfer(random_test() % 2 == 0, 8'(4 * (random_test() % 3)), random_test(), value, error, setup_end);
+          repeat (random_test() % 4) next_pclk();
+        end
+      end
+      begin
+        wait_random_cycles(300, 3000);
+        stop_apb = 1'b1;
+        apb_bus.get(1);
+        apb_bus.put(1);
+        $display("scrambled state: both resets, order %0d, at cycle %0d", order, cycle);
+        both_resets(order);
+      end
+    join
+    ready_percent = 100;
+  endtask
+
   task automatic set_test_mode(input logic value);
     next_clk();
     rst_n = 1'b0;
@@ -1353,6 +1650,14 @@ module greenshank_eq_tb;
       join
       send_bursts(workload, first + 2, first + 4, 1'b0);
       wait_outputs_done();
+    end
+
+    // both resets from an arbitrary state, left by random words, flags, gaps, back-pressure and APB accesses
+    for (int round = 0; round < 4; round++) begin
+      scramble_then_reset(round);
+      send_bursts(workload, 4 * round, 4 * round + 2, 1'b0);
+      wait_outputs_done();
+      check_status();
     end
 
     // test mode takes both resets straight from the ports; it is switched only while they are asserted
