@@ -142,6 +142,8 @@ $(BUILD)/9_final.odb: $(BUILD)/8_2_eco.odb $(BUILD)/stamps/finish
 	  -rd out_file=$(BUILD)/9_final.gds -rd tech_file=$(BUILD)/objects/9_final.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/logs/9_final_gds.log
 
+$(BUILD)/9_final.v $(BUILD)/9_final.def $(BUILD)/9_final.gds: $(BUILD)/9_final.odb
+
 $(BUILD)/stamps/antenna: FORCE
 	$(call stamp,$@,flow/antenna.tcl $(STAGE_COMMON),threads=$(THREADS))
 
@@ -229,7 +231,7 @@ ci-early: $(BUILD)/5_stitch.odb
 # are written again from the final grid first, since the sign-off run reads them.
 signoff: $(BUILD)/9_final.odb
 	@failed=0; \
-	for target in check-floorplan check-pin-order scan-sim clock-report check-tm2 formal xcheck; do \
+	for target in check-floorplan check-pin-order scan-sim clock-report check-tm2 formal xcheck check-liberty; do \
 	  $(MAKE) --no-print-directory $$target || { echo "FAIL $$target"; failed=1; }; \
 	done; \
 	$(MAKE) --no-print-directory ir-sources IR_DB=$(BUILD)/9_final.odb || { echo "FAIL ir-sources"; failed=1; }; \
@@ -335,3 +337,76 @@ xcheck-mutant:
 	if $(MAKE) --no-print-directory xcheck XCHECK_RTL=build/xcheck_mutant/rtl XCHECK_DIR=build/xcheck_mutant \
 	    XCHECK_SEEDS=1; then echo "FAIL: lost reset of head_valid not caught"; exit 1; \
 	else echo "PASS: lost reset of head_valid caught"; fi
+
+# Hand-off views from the final layout: GDS, LEF, netlist, and for each corner SPEF, Liberty and
+# the SDC of each mode
+
+.PHONY: handoff check-liberty
+
+HANDOFF := build/handoff
+HANDOFF_CORNERS := slow fast
+HANDOFF_MODES := func shift
+HANDOFF_STAGE = HANDOFF_DIR=$(abspath $(HANDOFF)) $(TIMED_STAGE)
+HANDOFF_VIEWS := $(HANDOFF)/greenshank_eq.gds $(HANDOFF)/greenshank_eq.lef $(HANDOFF)/greenshank_eq.v \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/greenshank_eq_$(corner).spef $(HANDOFF)/greenshank_eq_$(corner).lib \
+    $(HANDOFF)/greenshank_eq_$(corner)_min.lib \
+    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/greenshank_eq_$(mode)_$(corner).sdc))
+
+handoff: $(HANDOFF_VIEWS)
+
+$(HANDOFF)/greenshank_eq.gds: $(BUILD)/9_final.gds
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/greenshank_eq.v: $(BUILD)/9_final.v
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/greenshank_eq.lef: $(BUILD)/9_final.odb flow/handoff_lef.tcl flow/handoff_lef.py
+	@mkdir -p $(HANDOFF)/logs
+	$(HANDOFF_STAGE) flow/handoff_lef.tcl 2>&1 | tee $(HANDOFF)/logs/lef.log
+	python3 flow/handoff_lef.py $(HANDOFF)/work/greenshank_eq_abstract.lef $@ 2>&1 | tee -a $(HANDOFF)/logs/lef.log
+
+HANDOFF_SPEFS := $(HANDOFF_CORNERS:%=$(HANDOFF)/greenshank_eq_%.spef) \
+  $(foreach side,early late,$(HANDOFF_CORNERS:%=$(HANDOFF)/work/greenshank_eq_%_$(side).spef))
+$(HANDOFF_SPEFS) &: $(BUILD)/9_final.odb flow/handoff_spef.tcl constraints/greenshank_eq.func.sdc
+	@mkdir -p $(HANDOFF)/logs
+	$(HANDOFF_STAGE) flow/handoff_spef.tcl 2>&1 | tee $(HANDOFF)/logs/spef.log
+
+# One session for each corner and view, each with only that corner's libraries and SPEF
+HANDOFF_COMMON := flow/handoff_common.tcl $(BUILD)/9_final.odb
+HANDOFF_MODELS := $(foreach delays,late early,$(HANDOFF_CORNERS:%=$(HANDOFF)/work/greenshank_eq_%_$(delays).lib))
+$(HANDOFF_MODELS): $(HANDOFF)/work/greenshank_eq_%.lib: $(HANDOFF_SPEFS) $(HANDOFF_COMMON) \
+    flow/handoff_liberty.tcl flow/handoff_derate.py constraints/greenshank_eq.func.sdc
+	HANDOFF_CORNER=$(word 1,$(subst _, ,$*)) HANDOFF_DELAYS=$(word 2,$(subst _, ,$*)) $(HANDOFF_STAGE) \
+	  flow/handoff_liberty.tcl 2>&1 | tee $(HANDOFF)/logs/liberty_$*.log
+
+# The max model takes the late delays; the min model takes the early clock-to-output delays
+HANDOFF_LIBS := $(HANDOFF_CORNERS:%=$(HANDOFF)/greenshank_eq_%.lib)
+$(HANDOFF_LIBS): $(HANDOFF)/greenshank_eq_%.lib: $(HANDOFF)/work/greenshank_eq_%_late.lib \
+    $(HANDOFF)/work/greenshank_eq_%_early.lib flow/handoff_liberty.py
+	python3 flow/handoff_liberty.py $(HANDOFF)/work/greenshank_eq_$*_late.lib $(HANDOFF)/work/greenshank_eq_$*_early.lib \
+	  $@ $(HANDOFF)/greenshank_eq_$*_min.lib
+
+$(HANDOFF_CORNERS:%=$(HANDOFF)/greenshank_eq_%_min.lib): $(HANDOFF)/greenshank_eq_%_min.lib: $(HANDOFF)/greenshank_eq_%.lib
+	test -f $@
+
+$(HANDOFF)/greenshank_eq_func_%.sdc: $(HANDOFF)/greenshank_eq_%.spef $(HANDOFF_COMMON) flow/handoff_sdc.tcl \
+    constraints/greenshank_eq.func.sdc
+	HANDOFF_CORNER=$* HANDOFF_MODE=func $(HANDOFF_STAGE) flow/handoff_sdc.tcl 2>&1 | tee $(HANDOFF)/logs/func_$*.log
+
+$(HANDOFF)/greenshank_eq_shift_%.sdc: $(HANDOFF)/greenshank_eq_%.spef $(HANDOFF_COMMON) flow/handoff_sdc.tcl \
+    constraints/greenshank_eq.shift.sdc
+	HANDOFF_CORNER=$* HANDOFF_MODE=shift $(HANDOFF_STAGE) flow/handoff_sdc.tcl 2>&1 | tee $(HANDOFF)/logs/shift_$*.log
+
+# Each corner's Liberty models against the flat block's own port timing at that corner. Models of
+# another origin can be given for one corner, with the min model named alike:
+# make check-liberty LIBERTY_MODEL_fast=build/handoff/greenshank_eq_slow.lib
+$(foreach corner,$(HANDOFF_CORNERS),$(eval LIBERTY_MODEL_$(corner) ?= $(HANDOFF)/greenshank_eq_$(corner).lib))
+check-liberty: $(HANDOFF_VIEWS)
+	@failed=0; \
+	$(foreach corner,$(HANDOFF_CORNERS),python3 scripts/check_liberty.py --corner $(corner) \
+	  --model $(LIBERTY_MODEL_$(corner)) --min-model $(LIBERTY_MODEL_$(corner):.lib=_min.lib) \
+	  --db $(BUILD)/9_final.odb --sdc $(HANDOFF)/greenshank_eq_func_$(corner).sdc \
+	  --spef $(HANDOFF)/greenshank_eq_$(corner).spef --work $(HANDOFF)/check || failed=1;) \
+	exit $$failed

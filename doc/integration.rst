@@ -13,21 +13,104 @@ in the Greenshank-EQ specification (Timing budgets at the ports).
 Views
 =====
 
-=============  ====================================================================
-View           Contents
-=============  ====================================================================
-GDS            the full layout, SRAM macros included
-LEF            outline, pins, obstructions on Metal1 to Metal5, supply pins on
-               TopMetal1
-Liberty        timing model at the slow corner (1.08 V, 125 °C) and at the fast
-               corner (1.32 V, -40 °C)
-netlist        Verilog of the final layout, with the scan chains stitched
-SPEF           parasitics of the final layout at each corner
-SDC            one file per mode: ``func`` and ``shift``
-=============  ====================================================================
+``make handoff`` writes the views into ``build/handoff`` from the final database.
 
-The Makefile builds every view from a clean checkout. The Liberty models are written from the
-routed block with its extracted parasitics.
+=====================================  ==========================================================
+File                                   Contents
+=====================================  ==========================================================
+``greenshank_eq.gds``                  the full layout, SRAM macros included
+``greenshank_eq.lef``                  outline, pins, obstructions on Metal1 to Metal5, supply
+                                       pins on TopMetal1, nothing on TopMetal2
+``greenshank_eq_slow.lib``             timing model at the slow corner (1.08 V, 125 °C), max
+``greenshank_eq_slow_min.lib``         the same, min
+``greenshank_eq_fast.lib``             timing model at the fast corner (1.32 V, -40 °C), max
+``greenshank_eq_fast_min.lib``         the same, min
+``greenshank_eq.v``                    Verilog of the final layout, with the scan chains stitched
+``greenshank_eq_slow.spef``            parasitics of the final layout, max RC
+``greenshank_eq_fast.spef``            parasitics of the final layout, min RC
+``greenshank_eq_MODE_CORNER.sdc``      constraints of ``func`` and ``shift`` at each corner
+=====================================  ==========================================================
+
+The LEF covers Metal1 to Metal5 over the whole block with obstructions, which open only at the
+signal pins (the pin and 0.21 um on either side, 1 um deep from the edge). The chip can therefore
+reach each pin from outside the outline and route nothing else across the block below TopMetal2.
+The LEF carries no antenna areas, so the chip's antenna check does not see the block's gates and
+drivers on a net that crosses the edge. The chip should place a diode (``sg13g2_antennanp``) beside
+each pin on such nets.
+
+The parasitics are extracted once with OpenRCX and the flow's rules, which hold a single nominal
+corner. Max RC and min RC are that extraction with resistance and both capacitances scaled by 1.11
+and 0.89, the spread that the sign-off timing uses on the same rules. The slow corner takes max RC
+and the fast corner min RC. The SRAM macros are timed at the fast corner with the kit's 1.32 V,
+-55 °C views, the nearest that the kit ships.
+
+Each corner is written in a session that loads only that corner's libraries and SPEF, because
+a session with both corners loaded can give the fast model the slow corner's clock-to-output
+times and so hide hold misses at the chip.
+
+Timing models
+-------------
+
+The models are written in the ``func`` mode from the block's constraints without
+``set_driving_cell`` and ``set_load``. With a driver, ``write_timing_model`` counts the clock port's
+driver into every arc, and with a load it writes each output's delay table on top of that load, so
+the chip's own load would be counted twice. An output pin's capacitance in the model is the block's
+own wire at that port. The models contain setup and hold constraints of every timed input against
+its clock, clock-to-output delays as tables over load, and the clock insertion delay of ``clk`` and
+``pclk``.
+
+Each corner has a max and a min model, which the chip reads as one corner's maximum and minimum
+library (``read_liberty -max`` and ``-min`` in OpenSTA). The two differ only in the clock-to-output
+delay and transition tables, where the max model has the latest arrival at each output and the min
+model the earliest. A single model would give hold checks at the chip the late clock-to-output
+time, which at the slow corner is about 0.36 ns later than the earliest one at ``llr_data``.
+
+OpenSTA's ``write_timing_model`` leaves ``set_timing_derate`` out of the arcs it writes, so the
+block's on-chip variation is put into the libraries instead. The models are written from copies of
+the corner's libraries with every cell delay scaled by 1.05 for maximum delays and by 0.95 for
+minimum delays, the derates of the block's constraints, and from copies of the corner's SPEF with
+the wire resistance scaled alike. The arcs therefore include the block's on-chip variation, and
+the chip must not derate the model instance again (set its derate to 1.0).
+
+Some timing is not in the models:
+
+* ``test_mode``, ``scan_en`` and ``scan_in`` are held by case analysis in ``func`` and have no arcs,
+  and ``scan_out`` is constant there. Shift is timed only on the netlist with the ``shift`` SDC.
+* The one-period bound on ``rst_n`` and ``presetn`` (``set_max_delay -ignore_clock_latency``)
+  becomes a setup constraint against the clock in the model, which credits the clock insertion
+  delay. The chip must time these two ports with the bound in the hand-off SDC, not with the model.
+* The unread inputs and the reserved read-data bits of the APB register map have no arcs.
+* The input constraints are single values, so they do not follow the slew of the chip's drivers.
+* The paths between ``clk`` and ``pclk`` inside the block are covered by the block's own timing.
+
+``make check-liberty`` loads each corner's max and min model in a wrapper, applies that corner's
+``func`` SDC, and compares the setup and hold slack of every port with the flat block's own slack
+(routed netlist, the same corner's SPEF, the block's ``func`` constraints without drivers). It fails
+where a port differs by more than 20 ps, is timed on one side only, or where either run does not
+complete. The reset ports are shown and not compared, for the reason above. On the final layout of
+run r07 every compared port agrees within 11 ps:
+
+======  ================  ===================================  ===================================
+Corner  Ports compared    Largest setup difference             Largest hold difference
+======  ================  ===================================  ===================================
+slow    483               -10.9 ps (``lvl_valid``)             +10.1 ps (``pass_out_data[90]``)
+fast    483               +6.4 ps (``pass_out_data[71]``)      +5.0 ps (``pass_out_data[90]``)
+======  ================  ===================================  ===================================
+
+A positive difference means the model gives more slack than the flat block.
+
+Constraints for the chip
+------------------------
+
+The block's own SDC counts its port delays from the clock arrival at a reference register near
+the mean of the tree, which only the full netlist can resolve. The hand-off SDC of each mode and
+corner is written from it on the final layout, with every port delay counted from the clock port
+instead. It names only ports and clocks, and keeps the block's clocks, uncertainty, derates, output
+loads, case analysis and exceptions. For example, the reference register's clock arrives 3.078 ns
+(late) and 2.785 ns (early) after the edge at ``clk`` at the slow corner, so the ``lvl_data`` budget
+of 3.5 ns becomes an input delay of 6.578 ns and its minimum of 0 ns one of 2.785 ns. Read on the
+flat netlist with the slow SPEF, the hand-off ``func`` SDC of the slow corner gives every port the
+same setup and hold slack as the block's own SDC (988 figures on the final layout of run r07).
 
 
 Pins
