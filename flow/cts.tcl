@@ -7,8 +7,13 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 estimate_parasitics -placement
 repair_clock_inverters
 
-# The library's fanout limit of 8 binds the clock nets too, so leaf clusters hold at most 8 sinks,
-# SRAM clock pins and clock gates included. Root wires get a buffer every 100 um.
+# The library's fanout limit of 8 binds the clock nets too, so leaf clusters hold at most 8 sinks.
+# Clock gates and SRAM clock pins are the sinks of the top tree. They are clustered in pairs at
+# most 50 um across, because the builder pads a whole cluster with delay buffers, and in clusters
+# of four it left gates with short and long subtrees up to 0.5 ns apart. Trunks get a buffer
+# every 150 um: at 100 um the buffers alone add about 0.3 ns of insertion, and from 200 um the
+# builder leaves short H-tree branches unbuffered, so gated roots drive 16 or 32 loads.
+# The builder moves each clock gate to the centre of its own registers, so no stage places them.
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 clock_tree_synthesis \
   -buf_list $clock_buffers \
@@ -16,13 +21,70 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -sink_clustering_size 8 \
   -sink_clustering_max_diameter 60 \
-  -macro_clustering_size 4 \
-  -macro_clustering_max_diameter 200 \
-  -distance_between_buffers 100 \
-  -balance_levels \
+  -macro_clustering_size 2 \
+  -macro_clustering_max_diameter 50 \
+  -distance_between_buffers 150 \
   -apply_ndr none \
   -repair_clock_nets
 report_cts -out_file $build_dir/reports/6_cts_tree.rpt
+
+# Repeaters from the clock pins
+# The builder starts its tree at the centre of the sinks and leaves the wire from the west-edge
+# pin unbuffered, so the port's sg13g2_buf_2 drove 1.3 mm (0.7 ns of slew at the root buffer).
+# A buffer beside the pin and repeaters every 350 um towards the roots take that wire over. The
+# roots share the chain, so the balance that the builder struck between them holds.
+proc buffer_clock_trunk {port spacing} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set pin_box [[$block findBTerm $port] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $micron + 10.0}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $micron}]
+  set sum_x 0.0
+  set sum_y 0.0
+  set roots [[[$block findBTerm $port] getNet] getITerms]
+  foreach iterm $roots {
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + double($x) / $micron}]
+    set sum_y [expr {$sum_y + double($y) / $micron}]
+  }
+  set root_x [expr {$sum_x / [llength $roots]}]
+  set root_y [expr {$sum_y / [llength $roots]}]
+  set stages [expr {int(ceil((abs($root_x - $pin_x) + abs($root_y - $pin_y)) / $spacing))}]
+  for {set stage [expr {$stages - 1}]} {$stage >= 0} {incr stage -1} {
+    set fraction [expr {double($stage) / $stages}]
+    insert_buffer -buffer_cell sg13g2_buf_16 -net $port -buffer_name ${port}_trunk -net_name ${port}_trunk \
+      -location [list [expr {$pin_x + ($root_x - $pin_x) * $fraction}] [expr {$pin_y + ($root_y - $pin_y) * $fraction}]]
+  }
+  puts "$port: $stages trunk buffers for [llength $roots] roots"
+}
+buffer_clock_trunk clk 350
+buffer_clock_trunk pclk 350
+
+# Repeaters for outlying clock pins
+# A register far from the rest of its group hangs straight on an upper branch of its H-tree, up to
+# 800 um from the buffer, and seven such pins had over 150 ps of slew at the typical corner. Every
+# clock pin more than 300 um from its buffer gets a repeater halfway along the wire.
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set outliers {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"} continue
+  lassign [$driver getAvgXY] found driver_x driver_y
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [regexp {^sg13g2_(buf|inv)} [[[$iterm getInst] getMaster] getName]]} continue
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > 300 * $micron} {
+      lappend outliers [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" \
+        [expr {($x + $driver_x) / 2.0 / $micron}] [expr {($y + $driver_y) / 2.0 / $micron}]]
+    }
+  }
+}
+foreach outlier $outliers {
+  lassign $outlier pin x y
+  insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins $pin] -location [list $x $y] -buffer_name clock_outlier
+}
+puts "[llength $outliers] outlying clock pins"
 
 # Legal sites for the tree's buffers
 detailed_placement -max_displacement {1000 400}
@@ -33,9 +95,11 @@ set ::clock_tree_built 1
 read_sdc $func_sdc
 estimate_parasitics -placement
 
-# Setup, then hold. The scan enable and test mode are freed as in placement, so that the scan
-# shift paths get hold repair too.
+# Electrical repair, then setup, then hold. The scan enable and test mode are freed as in
+# placement, so that their nets are buffered and the scan shift paths get hold repair too.
 unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 # Setup repair is bounded: with propagated clocks each move retimes much of the tree, and an
