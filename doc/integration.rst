@@ -38,9 +38,9 @@ The LEF carries no antenna areas, so the chip's antenna check does not see the b
 drivers on a net that crosses the edge. The chip should place a diode (``sg13g2_antennanp``) beside
 each pin on such nets.
 
-The parasitics are extracted once with OpenRCX and the flow's rules, which hold a single nominal
-corner. Max RC and min RC are that extraction with resistance and both capacitances scaled by 1.11
-and 0.89, the spread that the sign-off timing uses on the same rules. The slow corner takes max RC
+The parasitics are extracted once with OpenRCX and the kit's rules, which hold a single nominal
+corner. Max RC and min RC are that extraction with both capacitances scaled by 1.12 and 0.88, as
+the sign-off timing takes them from the same rules. The slow corner takes max RC
 and the fast corner min RC. The SRAM macros are timed at the fast corner with the kit's 1.32 V,
 -55 °C views, the nearest that the kit ships.
 

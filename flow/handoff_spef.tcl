@@ -7,12 +7,12 @@ set_thread_count $::env(THREADS)
 file mkdir $handoff_dir/work
 
 read_db $::env(BUILD_DIR)/9_final.odb
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
-# The rules hold one nominal model, so OpenRCX gives one corner. The max and min RC corners are that
-# extraction scaled by 11% on resistance and both capacitances, the spread that sign-off timing uses
-# on the same rules. adjust_rc factors count from the extraction, not from the last adjustment.
-set corner_rc {slow 1.11 fast 0.89}
+# The kit's rules hold one nominal model, so OpenRCX gives one corner. The max and min RC corners are
+# that extraction with both capacitances scaled by 1.12 and 0.88, as sign-off timing takes them from
+# the same rules. adjust_rc factors count from the extraction, not from the last adjustment.
+set corner_rc {slow 1.12 fast 0.88}
 
 # write_timing_model ignores set_timing_derate, so the models take the wire derates of the func
 # constraints as resistance scaled by them, which scales each wire's delay alike
@@ -24,10 +24,10 @@ foreach side {early late} {
 }
 
 foreach {corner rc} $corner_rc {
-  adjust_rc -res_factor $rc -cc_factor $rc -gndc_factor $rc
+  adjust_rc -res_factor 1.0 -cc_factor $rc -gndc_factor $rc
   write_spef $handoff_dir/greenshank_eq_$corner.spef
   foreach side {early late} {
-    adjust_rc -res_factor [expr {$rc * $wire_derate($side)}] -cc_factor $rc -gndc_factor $rc
+    adjust_rc -res_factor $wire_derate($side) -cc_factor $rc -gndc_factor $rc
     write_spef $handoff_dir/work/greenshank_eq_${corner}_$side.spef
   }
 }
