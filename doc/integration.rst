@@ -6,8 +6,8 @@ Greenshank-EQ is delivered as one flat hard block, ``greenshank_eq``, at ``LIST_
 between the channel-estimation and QR neighbor to the north and the channel decoder to the south,
 and the front end's sample bus to the legacy GMSK/8PSK equalizer crosses it from west to east.
 These notes give what the chip team needs to place it, wire it, time it and test it. The ports,
-word formats and registers are in the Greenshank-EQ interface specification, and the port budgets
-in the Greenshank-EQ specification (Timing budgets at the ports).
+word formats and registers are in the Greenshank-EQ interface specification. Every figure taken
+from the layout names the run that gave it.
 
 
 Views
@@ -113,8 +113,12 @@ flat netlist with the slow SPEF, the hand-off ``func`` SDC of the slow corner gi
 same setup and hold slack as the block's own SDC (988 figures on the final layout of run r07).
 
 
-Pins
-====
+Outline and pins
+================
+
+The block is a 2850 x 1900 um rectangle (3:2, 5.415 mm\ :sup:`2`), fixed at RTL freeze. Positions
+in these notes are in microns from its lower-left corner. The block routes its signals on Metal1 to
+Metal5 and has its supply straps on TopMetal1. TopMetal2 is left to the chip (see `Power`_).
 
 Each interface has its pins on the edge that faces its partner, so no interface crosses the block.
 The level stream is on the north edge, centered on the level input between the two macros of the
@@ -134,6 +138,68 @@ floorplan places the pins from it, and ``make check-pin-order`` holds the final 
 The tables below are generated from the final layout of the run that they name.
 
 .. include:: integration_pins.rst
+
+
+Port budgets
+============
+
+A budget is the external delay that the chip may use at a port, outside the block. It counts from
+the mean arrival of the port's clock at the block's registers, and the hand-off SDC turns it into a
+delay from the clock pin (see `Constraints for the chip`_). The minimum external delay is 0 ns at
+every port. The budgets hold for an ``sg13g2_buf_2`` driving each input and 10 fF on each output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 44 8 10 10 10
+
+   * - Interface
+     - Ports
+     - Clock
+     - Input (ns)
+     - Output (ns)
+     - Mode
+   * - level stream
+     - ``lvl_valid``, ``lvl_data``, ``lvl_ready``
+     - ``clk``
+     - 3.5
+     - 3.5
+     - ``func``
+   * - LLR stream
+     - ``llr_ready``, ``llr_valid``, ``llr_data``
+     - ``clk``
+     - 4.35
+     - 4.35
+     - ``func``
+   * - pass-through
+     - ``pass_in_valid``, ``pass_in_data``, ``pass_out_valid``, ``pass_out_data``
+     - ``clk``
+     - 3.9
+     - 3.9
+     - ``func``
+   * - APB
+     - ``psel``, ``penable``, ``pwrite``, ``paddr``, ``pwdata``, ``prdata``, ``pready``,
+       ``pslverr``
+     - ``pclk``
+     - 8.0
+     - 8.0
+     - ``func``
+   * - APB side and ``pclk`` chain
+     - the APB ports, ``presetn``, ``scan_in[3]``, ``scan_out[3]``
+     - ``pclk``
+     - 10.0
+     - 10.0
+     - ``shift``
+   * - everything else
+     - every other port, ``rst_n`` included
+     - ``clk``
+     - 10.0
+     - 10.0
+     - ``shift``
+
+In ``func`` the scan ports have no budget, because ``test_mode``, ``scan_en`` and ``scan_in`` are held
+at 0 and ``scan_out`` is constant. The resets have no budget in ``func`` either. They are
+asynchronous, and inside the block the path from each reset pin is bounded to one period of its own
+clock (see `Timing models`_). The ``pclk`` chain is chain 3 in run r07 (see `Scan`_).
 
 
 Clocks and resets
@@ -159,8 +225,42 @@ transfer. The core processes no burst after its own reset until a settings trans
 so ``pclk`` must run and ``presetn`` must be released for the core to start, even if the defaults
 are wanted.
 
+No port takes a transfer while the logic behind it is in reset. ``lvl_ready`` and ``llr_valid``
+are low while the core is held, and ``pready`` is low while the APB side is held.
+
 The pass-through has no reset. Its outputs are undefined until ``clk`` has run for two cycles after
 power-up, and from then on they are the inputs two cycles later, through both resets.
+
+Clock insertion delay
+---------------------
+
+The block's clock report (``make clock-report``) read these figures on the final database of run
+r07. It times the clock from the edge at the clock pin to every sink, with the routes extracted at
+nominal RC, and takes each sink midway between its early and late arrival. So neither the RC corner
+nor the derates are in its figures. Skew is the spread from the earliest to the latest register.
+
+=============================================  =========================  =========================
+Figure (ns, run r07)                           slow (1.08 V, 125 °C)      fast (1.32 V, -40 °C)
+=============================================  =========================  =========================
+``clk`` registers (9,679), earliest            2.304                      1.011
+``clk`` registers, mean                        2.525                      1.109
+``clk`` registers, latest                      2.787                      1.225
+``clk`` skew                                   0.483                      0.213
+``clk`` SRAM clock pins (14)                   2.494 to 2.609             1.099 to 1.150
+``pclk`` registers (75), earliest              0.712                      0.312
+``pclk`` registers, mean                       0.754                      0.328
+``pclk`` registers, latest                     0.774                      0.336
+``pclk`` skew                                  0.062                      0.024
+``clk`` mean arrival in sign-off timing        3.509                      1.504
+``pclk`` mean arrival in sign-off timing       0.871                      0.372
+=============================================  =========================  =========================
+
+The last two rows are the mean register arrival from which the sign-off timing counts the port
+budgets, read on the same database with the corner's RC and the block's derates. They are later
+than the clock report's at both corners. The RC corner and derates cannot explain that at the fast
+corner, where min RC makes the arrival earlier and the derates move it by 5% at most, and the cause
+is still open. The chip's clock tree should therefore be balanced against the insertion delay in
+the timing models (see `Timing models`_), not against this table.
 
 
 Settings and streams
@@ -182,15 +282,36 @@ Settings and streams
 Scan
 ====
 
-The block has eight scan chains, ``scan_in[i]`` to ``scan_out[i]``, stitched in the netlist. No chain
-mixes ``clk`` and ``pclk`` flops.
+The block has eight scan chains, stitched in the netlist after placement. Chain i runs from
+``scan_in[i]`` to ``scan_out[i]``, and no chain mixes ``clk`` and ``pclk`` flops. The lengths are
+those of the final netlist of run r07:
+
+=====  ===============  ================  ========  =======
+Chain  Scan in          Scan out          Clock     Flops
+=====  ===============  ================  ========  =======
+0      ``scan_in[0]``   ``scan_out[0]``   ``clk``   1383
+1      ``scan_in[1]``   ``scan_out[1]``   ``clk``   1382
+2      ``scan_in[2]``   ``scan_out[2]``   ``clk``   1383
+3      ``scan_in[3]``   ``scan_out[3]``   ``pclk``  75
+4      ``scan_in[4]``   ``scan_out[4]``   ``clk``   1383
+5      ``scan_in[5]``   ``scan_out[5]``   ``clk``   1383
+6      ``scan_in[6]``   ``scan_out[6]``   ``clk``   1382
+7      ``scan_in[7]``   ``scan_out[7]``   ``clk``   1383
+=====  ===============  ================  ========  =======
+
+The stitch numbers the chains by the height of their first flop along the ``scan_in`` pins, so a
+later placement can give the ``pclk`` chain another number.
 
 * ``test_mode`` must be 1 for the whole test. It bypasses the reset synchronizers, so ``rst_n`` and
   ``presetn`` act directly, and it enables ``scan_out``, which is held at 0 while ``test_mode`` is 0.
 * ``scan_en`` selects shift and opens every clock gate.
-* In shift both clocks run at 25 MHz. Every port is timed against them with 10 ns of external delay
-  in the ``shift`` SDC.
+* In shift the tester drives ``clk`` and ``pclk`` from one 25 MHz clock, so all eight chains shift
+  together. A full load takes one cycle per flop of the longest chain, which is 55.3 us at 25 MHz
+  in run r07.
 * ``rst_n`` and ``presetn`` must be held high during shift.
+* A capture cycle must pulse only one of the two clocks. The shift timing drops the hold checks at
+  the flops that the settings and status handshakes reach from the other clock, which is safe only
+  while no capture clocks both trees at once.
 
 The SRAM macros' BIST ports are tied off inside the block and are not available to the chip.
 
@@ -199,8 +320,24 @@ Power
 =====
 
 The block's supply pins are its vertical TopMetal1 straps, ``VDD`` and ``VSS``. The block's own grid
-uses the Metal1 rails, horizontal Metal5 straps and these TopMetal1 straps. TopMetal2 is left to the
-chip, and nothing of the block uses it.
+uses the Metal1 rails, horizontal Metal5 straps and these TopMetal1 straps. The straps as placed in
+run r07:
+
+=======  =========  =======  ======================  =========  ======  ==================
+Net      Layer      Width    First strap center (x)  Pitch      Straps  Extent (y)
+=======  =========  =======  ======================  =========  ======  ==================
+``VSS``  TopMetal1  2.2 um   18.88 um                75.6 um    38      6.9 to 1894.0 um
+``VDD``  TopMetal1  2.2 um   23.28 um                75.6 um    38      7.3 to 1894.4 um
+=======  =========  =======  ======================  =========  ======  ==================
+
+Each ``VDD`` strap runs 2.2 um east of a ``VSS`` strap, so the pairs repeat every 75.6 um across the
+block.
+
+TopMetal2 belongs to the chip, and nothing of the block is on it (``make check-tm2`` finds no
+TopMetal2 shape in the GDS of run r07). Over the block the chip must keep 5 um between two
+TopMetal2 lines where one of them is wider than 5 um and they run side by side for more than 50 um,
+in power straps and rings too. This is the kit's wide-metal spacing rule TM2.bR. The kit's KLayout
+deck checks it as a recommended rule, so a precheck run or a run with ``--no_recommended`` skips it.
 
 We judge the block's static IR drop with ideal sources where the chip's TopMetal2 straps cross the
 TopMetal1 straps. The chip's TopMetal2 straps are assumed to run horizontally at a pitch of 100 um
@@ -209,3 +346,43 @@ so on, 19 lines over the 1900 um outline). Each line crossing a TopMetal1 strap 
 the strap's center line. The block's limit is 3% per rail from those crossings to the cells. The
 drop in the chip's own grid down to TopMetal2 adds to this, so the chip must budget it apart from
 the block's 3%. A coarser TopMetal2 pitch over the block makes the block's figure invalid.
+
+Power and IR drop
+-----------------
+
+The power comes from the sign-off of the final layout of run r07, with the switching activity of
+the testbench run ``workload``. That run keeps the level stream valid and the LLR stream ready for
+61 us, with ``clk`` at 115 MHz and ``pclk`` at 50 MHz. Power is given at the typical corner
+(1.20 V, 25 °C) in ``func``, and the IR drop is for that power with the sources above. The power
+is split two ways, by kind and by group of cells, and each split adds up to the total.
+
+======================================  ================
+Figure                                  Run r07
+======================================  ================
+total power                             100.2 mW
+internal                                65.3 mW
+switching                               34.9 mW
+leakage                                 0.03 mW
+clock network                           28.8 mW
+registers                               29.5 mW
+combinational logic                     31.6 mW
+SRAM macros                             10.4 mW
+static IR drop, ``VDD``                 0.33% (4.0 mV)
+static IR drop, ``VSS``                 0.27% (3.2 mV)
+======================================  ================
+
+
+Figures that rest on models
+===========================
+
+Some figures above rest on a model or an assumption rather than on a measurement of this layout:
+
+* The SRAM macros are timed by the kit's Liberty views and placed from its LEF abstracts. Their
+  timing is the kit's characterization, and at the fast corner it is that of -55 °C rather than the
+  block's -40 °C (see `Views`_).
+* Both RC corners are the one nominal extraction scaled by 11% (see `Views`_).
+* The IR drop rests on the assumed TopMetal2 crossings (see `Power`_).
+* The power uses activity from a simulation without cell delays, so glitch power is left out, and
+  it is given at the typical corner only.
+* The LLR bit labels follow a table that has not yet been checked against the 3GPP 32QAM mapping
+  (Greenshank-EQ specification, Symbol labels).
