@@ -380,7 +380,7 @@ Some figures above rest on a model or an assumption rather than on a measurement
 * The SRAM macros are timed by the kit's Liberty views and placed from its LEF abstracts. Their
   timing is the kit's characterization, and at the fast corner it is that of -55 °C rather than the
   block's -40 °C (see `Views`_).
-* Both RC corners are the one nominal extraction scaled by 11% (see `Views`_).
+* Both RC corners are the one nominal extraction with its capacitance scaled by 12% (see `Views`_).
 * The IR drop rests on the assumed TopMetal2 crossings (see `Power`_).
 * The power uses activity from a simulation without cell delays, so glitch power is left out, and
   it is given at the typical corner only.
