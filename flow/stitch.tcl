@@ -330,6 +330,44 @@ unset_case_analysis [get_ports {scan_en test_mode scan_in[*]}]
 # port timing does not depend on where the logic behind it sits. This waits for the chains, since
 # the scan outputs are tie cells until they are stitched.
 buffer_ports -inputs -outputs
+
+# Pass-through port buffers at the gaps
+# The pass-through pins face macros L2 and L4 across row N2, so buffer_ports can only put their
+# buffers above or below those macros, and the pin nets then need Metal4 over them (402 overflowing
+# gcells in a trial). Each buffer goes beside its register at the gap instead, so the pin net keeps
+# its Metal5 span across the macro, and the pin nets are kept from later repair, which would
+# otherwise put repeaters beside the macro again. The output buffers drive that span.
+set block [ord::get_db_block]
+set output_buffer [[ord::get_db] findMaster sg13g2_buf_8]
+set pass_nets {}
+foreach bterm [$block getBTerms] {
+  if {![string match pass_* [$bterm getName]]} continue
+  set net [$bterm getNet]
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} {
+    error "[$bterm getName] reaches [llength $iterms] cell pins, expected its port buffer alone"
+  }
+  set buffer [[lindex $iterms 0] getInst]
+  set register ""
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
+      if {[$iterm isInputSignal]} { set register [$iterm getInst] }
+    }
+  } else {
+    set register [[[[$buffer findITerm A] getNet] getFirstOutput] getInst]
+    $buffer swapMaster $output_buffer
+  }
+  if {$register eq ""} {
+    error "no register behind the port buffer of [$bterm getName]"
+  }
+  lassign [$register getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend pass_nets [$net getName]
+}
+set_dont_touch [get_nets $pass_nets]
+puts "[llength $pass_nets] pass-through port buffers beside their registers"
+
 repair_design
 detailed_placement -max_displacement {1000 400}
 check_placement -verbose
