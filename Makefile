@@ -41,7 +41,7 @@ endef
 .DELETE_ON_ERROR:
 
 .PHONY: model ci-function ci-early signoff synth floorplan scan pdn place stitch cts groute route antenna eco finish \
-  clock-report check-floorplan check-pin-order check-pin-order-swap pin-tables scan-sim clean FORCE
+  clock-report unit-picture check-floorplan check-pin-order check-pin-order-swap pin-tables scan-sim clean FORCE
 
 SYNTH_INPUTS = $(RTL_FILES) $(FUNC_SDC) $(FLOW_CONFIG) flow/synth_report.tcl
 SYNTH_SETTINGS = threads=$(THREADS) flow=$(FLOW_HOME) rtl=$(RTL_FILES)
@@ -105,7 +105,7 @@ $(BUILD)/6_cts.odb: $(BUILD)/5_stitch.odb $(BUILD)/stamps/cts
 	$(TIMED_STAGE) flow/cts.tcl 2>&1 | tee $(BUILD)/logs/6_cts.log
 
 $(BUILD)/stamps/groute: FORCE
-	$(call stamp,$@,flow/groute.tcl $(STAGE_COMMON),threads=$(THREADS))
+	$(call stamp,$@,flow/groute.tcl flow/route_layers.tcl $(STAGE_COMMON),threads=$(THREADS))
 
 $(BUILD)/7_groute.odb: $(BUILD)/6_cts.odb $(BUILD)/stamps/groute
 	$(TIMED_STAGE) flow/groute.tcl 2>&1 | tee $(BUILD)/logs/7_groute.log
@@ -145,13 +145,13 @@ $(BUILD)/9_final.odb: $(BUILD)/8_2_eco.odb $(BUILD)/stamps/finish
 $(BUILD)/9_final.v $(BUILD)/9_final.def $(BUILD)/9_final.gds: $(BUILD)/9_final.odb
 
 $(BUILD)/stamps/antenna: FORCE
-	$(call stamp,$@,flow/antenna.tcl $(STAGE_COMMON),threads=$(THREADS))
+	$(call stamp,$@,flow/antenna.tcl flow/route_layers.tcl $(STAGE_COMMON),threads=$(THREADS))
 
 $(BUILD)/8_1_antenna.odb: $(BUILD)/8_route.odb $(BUILD)/stamps/antenna
 	$(TIMED_STAGE) flow/antenna.tcl 2>&1 | tee $(BUILD)/logs/8_1_antenna.log
 
 $(BUILD)/stamps/eco: FORCE
-	$(call stamp,$@,flow/eco.tcl $(STAGE_COMMON),threads=$(THREADS))
+	$(call stamp,$@,flow/eco.tcl flow/route_layers.tcl $(STAGE_COMMON),threads=$(THREADS))
 
 $(BUILD)/8_2_eco.odb: $(BUILD)/8_1_antenna.odb $(BUILD)/stamps/eco
 	$(TIMED_STAGE) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/8_2_eco.log
@@ -169,6 +169,12 @@ clock-report:
 	test -n "$(CLOCK_DB)"
 	CLOCK_STAGE=$(basename $(notdir $(CLOCK_DB))) $(STAGE) scripts/clock_report.tcl 2>&1 \
 	  | tee $(BUILD)/logs/clock_report_$(basename $(notdir $(CLOCK_DB))).log
+
+# Placement picture with the units in colours of their own
+UNIT_DB ?= $(BUILD)/5_stitch.odb
+UNIT_PICTURE ?= $(BUILD)/placed_units.png
+unit-picture:
+	UNIT_DB=$(UNIT_DB) UNIT_PICTURE=$(UNIT_PICTURE) $(STAGE) scripts/unit_picture.tcl
 
 floorplan: $(BUILD)/2_floorplan.odb
 scan: $(BUILD)/3_scan.odb

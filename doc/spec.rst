@@ -735,8 +735,9 @@ The rows then fit as follows:
   (685.49 um), 1470 um in all, with about 1370 um between them for the LLR output.
 * The three macro rows take 3 x 219.77 = 659 um of the 1886 um core height, which leaves about
   1230 um for the channels and the logic band.
-* The pass-through needs 129 Metal5 tracks, 54 um at the 0.42 um pitch, of the 220 um height of
-  row N2.
+* The pass-through needs 129 Metal5 wires across row N2. Its pins are placed at 0.84 um, every
+  second Metal5 track, so the bus takes 108 um of the 120 um band (60 to 180 um above the row's
+  lower edge) that the grid leaves free of Metal5 straps, out of the row's 220 um height.
 
 
 Size

@@ -1,11 +1,12 @@
 # Antenna repair on the detailed routes: diodes beside the gates, then the touched nets routed again
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] route_layers.tcl]
 
 set ::clock_tree_built 1
 load_stage 8_route
 
-set_routing_layers -signal $min_routing_layer-$max_routing_layer
-set route_arguments [list -output_drc $build_dir/reports/8_1_antenna_drc.rpt -drc_report_iter_step 5 -verbose 1]
+global_route_layers
+set route_arguments [list -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -output_drc $build_dir/reports/8_1_antenna_drc.rpt -drc_report_iter_step 5 -verbose 1]
 
 # Up to three rounds, since a rerouted long net can break the rule again
 set round 0
@@ -29,4 +30,5 @@ if {$antenna_nets > 0 || $violations > 0} {
 }
 
 global_connect
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
 save_stage 8_1_antenna

@@ -1,10 +1,11 @@
 # Timing ECO on the routed database: setup and hold repair on extracted parasitics, then only the
 # new and resized cells are legalized and their nets routed again
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] route_layers.tcl]
 
 set ::clock_tree_built 1
 load_stage 8_1_antenna
-set_routing_layers -signal $min_routing_layer-$max_routing_layer
+global_route_layers
 set block [ord::get_db_block]
 
 # Extraction with the kit's OpenRCX rules, one SPEF for both corners
@@ -52,6 +53,16 @@ repair_design
 repair_timing -setup -setup_margin 0.02 -skip_last_gasp
 repair_timing -hold -hold_margin 0.03
 
+# Hold and removal in shift, on the same parasitics
+unset_path_exceptions -from [get_clocks pclk] -to [get_clocks clk]
+unset_path_exceptions -from [get_clocks clk] -to [get_clocks pclk]
+unset_path_exceptions -from [get_ports rst_n]
+unset_path_exceptions -from [get_ports presetn]
+unset_case_analysis [get_ports {scan_in[*]}]
+read_sdc $project_root/constraints/greenshank_eq.shift.sdc
+repair_timing -hold -hold_margin 0.03
+read_sdc $func_sdc
+
 # Only new and resized cells may move
 set touched {}
 foreach inst [$block getInsts] {
@@ -89,8 +100,10 @@ foreach net $nets {
   }
 }
 puts "ECO: [llength $nets] nets routed again"
-global_route -end_incremental
-detailed_route -output_drc $build_dir/reports/8_2_eco_drc.rpt -drc_report_iter_step 5 -verbose 1
+global_route -end_incremental -congestion_report_file $build_dir/reports/8_2_eco_congestion.rpt
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+  -output_drc $build_dir/reports/8_2_eco_drc.rpt -drc_report_iter_step 5 -verbose 1
 
 set violations 0
 if {[file exists $build_dir/reports/8_2_eco_drc.rpt]} {

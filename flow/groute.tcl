@@ -1,56 +1,106 @@
-# Global routing, antenna repair and timing on the global routes
+# Global routing, electrical and timing repair on the global routes, antenna repair
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] route_layers.tcl]
 
 set ::clock_tree_built 1
 load_stage 6_cts
 
-# Capacity by layer
-# Crowding Metal2 slows detailed routing most on this kit, so the lower layers keep the larger
-# reserve. Metal4 and Metal5 carry the broadcast, the stall fanout and the pass-through band.
-set_routing_layers -signal $min_routing_layer-$max_routing_layer
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+# Metal4 keep-out over the SRAMs
+# The SRAMs' Metal4 supply pins run to their edges, and a gcell that a macro covers only in part
+# keeps Metal4 capacity. In a trial the detailed router then left Metal4 stubs 2 to 4 um inside the
+# far edge of list macro C1, shorted to those pins. A Metal4 obstruction covers each macro and its
+# halo on the three edges without pins. The signal pins are on Metal2 at the pin edge.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set halo [expr {round($macro_halo * $dbu)}]
+set metal4 [[ord::get_db_tech] findLayer Metal4]
+dict for {role inst} [macro_roles] {
+  set box [$inst getBBox]
+  set low [expr {[$box yMin] - $halo}]
+  set high [expr {[$box yMax] + $halo}]
+  if {[$inst getOrient] eq "MX"} {
+    set high [$box yMax]
+  } else {
+    set low [$box yMin]
+  }
+  odb::dbObstruction_create $block $metal4 [expr {max([$die xMin], [$box xMin] - $halo)}] \
+    [expr {max([$die yMin], $low)}] [expr {min([$die xMax], [$box xMax] + $halo)}] \
+    [expr {min([$die yMax], $high)}]
+}
 
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
 pin_access
+global_route_layers
 
 # Overflow stops the stage before detailed routing. The routes are kept either way, so that the
-# congestion map can be read; the report lists one marker for each overflowing gcell.
+# congestion map can be read; a report lists one marker for each overflowing gcell.
+proc check_overflow {report step} {
+  global build_dir
+  set overflow 0
+  if {[file exists $report] && [file size $report] > 0} {
+    set overflow [llength [regexp -all -inline {violation type} [exec cat $report]]]
+    if {$overflow == 0} {
+      error "unread congestion report $report"
+    }
+  }
+  puts "overflowing gcells after $step: $overflow"
+  if {$overflow > 0} {
+    write_db $build_dir/7_groute_congested.odb
+    error "global routing overflows in $overflow gcells after $step, see $report"
+  }
+}
+
 set congestion_report $build_dir/reports/7_groute_congestion.rpt
 file delete -force $congestion_report
-
-# The global router takes every routing layer over a BLOCK master as blocked, Metal5 included,
-# although the SRAMs obstruct only Metal1 to Metal4. The pass-through band over row N2 then has no
-# capacity and the bus detours round the die edges (4,636 overflow). The SRAM masters are routed as
-# CORE class here, so that only their own obstructions count, and are put back at once.
-set sram_masters {}
-foreach inst [[ord::get_db_block] getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] && $master ni $sram_masters} {
-    lappend sram_masters $master
-  }
-}
-foreach master $sram_masters {
-  $master setType CORE
-}
 global_route -congestion_report_file $congestion_report -allow_congestion -verbose
-foreach master $sram_masters {
-  $master setType BLOCK
-}
 save_image -width 800 $build_dir/7_groute.png
-set overflow 0
-if {[file exists $congestion_report] && [file size $congestion_report] > 0} {
-  set overflow [llength [regexp -all -inline {violation type} [exec cat $congestion_report]]]
-  if {$overflow == 0} {
-    error "unread congestion report $congestion_report"
-  }
-}
-puts "overflowing gcells: $overflow"
-if {$overflow > 0} {
-  write_db $build_dir/7_groute_congested.odb
-  error "global routing overflows in $overflow gcells, see $congestion_report"
-}
+check_overflow $congestion_report "global routing"
+
+# Slew, capacitance and fanout on the global routes, then the moved cells routed again
+# The scan enable and test mode are freed as after the tree, so that their trees and the shift
+# paths are repaired too.
+estimate_parasitics -global_routing
+unset_case_analysis [get_ports {scan_en test_mode}]
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+repair_design
+set repair_report $build_dir/reports/7_groute_congestion_repair_design.rpt
+global_route -start_incremental
+detailed_placement -max_displacement {1000 400}
+global_route -end_incremental -congestion_report_file $repair_report -allow_congestion
+check_overflow $repair_report "electrical repair"
+
+# Setup, then hold at both corners
+# Setup repair on the global routes is slow, so it is bounded as after the tree.
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+repair_timing -setup -setup_margin 0.05 -repair_tns 50 -max_iterations 1000 -skip_last_gasp -verbose
+repair_timing -hold -hold_margin 0.05
+
+# Hold in shift
+# The tester drives clk and pclk from one source in shift, so the scan ports get hold checks there
+# that the functional constraints leave out. read_sdc adds to what is loaded, so the functional
+# exceptions and the held scan inputs are cleared first, and the functional constraints are read
+# again afterwards.
+unset_path_exceptions -from [get_clocks pclk] -to [get_clocks clk]
+unset_path_exceptions -from [get_clocks clk] -to [get_clocks pclk]
+unset_path_exceptions -from [get_ports rst_n]
+unset_path_exceptions -from [get_ports presetn]
+unset_case_analysis [get_ports {scan_in[*]}]
+read_sdc $project_root/constraints/greenshank_eq.shift.sdc
+estimate_parasitics -global_routing
+report_worst_slack -min -digits 3
+repair_timing -hold -hold_margin 0.05
+read_sdc $func_sdc
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+set repair_report $build_dir/reports/7_groute_congestion_repair_timing.rpt
+global_route -start_incremental
+detailed_placement -max_displacement {1000 400}
+global_route -end_incremental -congestion_report_file $repair_report -allow_congestion
+check_overflow $repair_report "timing repair"
+check_placement -verbose
 
 # Antennas: diodes next to the gates, then the touched nets are routed again
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
@@ -58,9 +108,11 @@ check_placement -verbose
 check_antennas -report_file $build_dir/reports/7_groute_antennas.rpt
 
 global_connect
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
 save_stage 7_groute
 
 # Timing with the constraints as written
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 estimate_parasitics -global_routing
 set report $build_dir/reports/7_groute_timing.rpt
 report_tns -digits 3 > $report
