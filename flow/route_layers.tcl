@@ -15,12 +15,12 @@ proc global_route_layers {} {
   set_global_routing_layer_adjustment $supply_pin_layer 1.0
 
   # The router also halves Metal5 in every gcell over the SRAMs where a Metal4 obstruction crosses a
-  # gcell edge, since the wide TopVia1 lands on Metal5, which leaves 8 of 17 tracks. The band's pins
-  # at 0.84 um put up to 9 wires in a gcell row, and they cannot change rows over the SRAMs. Metal5
-  # is therefore raised by 25% (8 to 10 tracks over the SRAMs, one spare beside the 9 wires; at 20%
-  # nine gcells over L4 overflowed), and outside the band a region adjustment of 0.3 takes it back
-  # to the 14 tracks of an adjustment of 0.15.
-  set_global_routing_layer_adjustment Metal5 -0.25
+  # gcell edge, since a wide TopVia1 could land on Metal5 there, which leaves 8 of 17 tracks. The
+  # band has no straps and so no TopVia1. Its pins at 0.84 um put up to 9 wires in a gcell row, and
+  # they cannot change rows over the SRAMs, where Metal4 is closed. Metal5 is therefore raised by 40%
+  # (8 to 11 tracks over the SRAMs; at 20% nine gcells over L4 overflowed, at 25% two), and outside
+  # the band a region adjustment of 0.3 takes it back to the 14 tracks of an adjustment of 0.15.
+  set_global_routing_layer_adjustment Metal5 -0.4
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
