@@ -12,7 +12,15 @@ set route_arguments [list -bottom_routing_layer $min_routing_layer -top_routing_
 set round 0
 while {[check_antennas -report_file $build_dir/reports/8_1_antenna_round$round.rpt] && $round < 3} {
   incr round
+  set kept_nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isDoNotTouch]} {
+      lappend kept_nets [$net getName]
+    }
+  }
+  unset_dont_touch [get_nets $kept_nets]
   repair_antennas sg13g2_antennanp -ratio_margin 10
+  set_dont_touch [get_nets $kept_nets]
   check_placement -verbose
   detailed_route {*}$route_arguments
 }

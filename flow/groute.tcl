@@ -103,7 +103,16 @@ check_overflow $repair_report "timing repair"
 check_placement -verbose
 
 # Antennas: diodes next to the gates, then the touched nets are routed again
+# The pass-through pin nets are freed for their diodes and kept from repair again afterwards.
+set kept_nets {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isDoNotTouch]} {
+    lappend kept_nets [$net getName]
+  }
+}
+unset_dont_touch [get_nets $kept_nets]
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+set_dont_touch [get_nets $kept_nets]
 check_placement -verbose
 check_antennas -report_file $build_dir/reports/7_groute_antennas.rpt
 
