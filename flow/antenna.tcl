@@ -6,7 +6,7 @@ set ::clock_tree_built 1
 load_stage 8_route
 
 global_route_layers
-set route_arguments [list -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -output_drc $build_dir/reports/8_1_antenna_drc.rpt -drc_report_iter_step 5 -verbose 1]
+set route_arguments [list -output_drc $build_dir/reports/8_1_antenna_drc.rpt -drc_report_iter_step 5 -verbose 1]
 
 # Up to three rounds, since a rerouted long net can break the rule again
 set round 0
@@ -22,7 +22,9 @@ while {[check_antennas -report_file $build_dir/reports/8_1_antenna_round$round.r
   repair_antennas sg13g2_antennanp -ratio_margin 10
   set_dont_touch [get_nets $kept_nets]
   check_placement -verbose
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer
   detailed_route {*}$route_arguments
+  global_route_layers
 }
 puts "antenna repair rounds: $round"
 

@@ -10,7 +10,6 @@ if {![grt::have_routes]} {
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 detailed_route \
-  -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
   -output_drc $build_dir/reports/8_route_drc.rpt \
   -drc_report_iter_step 5 \
   -verbose 1

@@ -102,8 +102,7 @@ foreach net $nets {
 puts "ECO: [llength $nets] nets routed again"
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/8_2_eco_congestion.rpt
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
-detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-  -output_drc $build_dir/reports/8_2_eco_drc.rpt -drc_report_iter_step 5 -verbose 1
+detailed_route -output_drc $build_dir/reports/8_2_eco_drc.rpt -drc_report_iter_step 5 -verbose 1
 
 set violations 0
 if {[file exists $build_dir/reports/8_2_eco_drc.rpt]} {
