@@ -9,7 +9,10 @@ load_stage 6_cts
 # The SRAMs' Metal4 supply pins run to their edges, and a gcell that a macro covers only in part
 # keeps Metal4 capacity. In a trial the detailed router then left Metal4 stubs 2 to 4 um inside the
 # far edge of list macro C1, shorted to those pins. A Metal4 obstruction covers each macro and its
-# halo on the three edges without pins. The signal pins are on Metal2 at the pin edge.
+# halo beyond the edge opposite its pins. The signal pins are on Metal2 at the pin edge. The sides
+# stay open: with the halo closed there too, the pass-through wires lost the Metal4 strip between
+# the die edge and macros L2 and L4 where they step to their tracks, and 270 Metal5 shorts stayed
+# at the pins.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -24,8 +27,7 @@ dict for {role inst} [macro_roles] {
   } else {
     set low [$box yMin]
   }
-  odb::dbObstruction_create $block $metal4 [expr {max([$die xMin], [$box xMin] - $halo)}] \
-    [expr {max([$die yMin], $low)}] [expr {min([$die xMax], [$box xMax] + $halo)}] \
+  odb::dbObstruction_create $block $metal4 [$box xMin] [expr {max([$die yMin], $low)}] [$box xMax] \
     [expr {min([$die yMax], $high)}]
 }
 
