@@ -108,3 +108,12 @@ them, for the command's ``record`` check.
      - not run
      - not run
      - 108,110 logic cells
+   * - `r08 <r08_closure_pass.rst>`_, first route
+     - f8c418e
+     - global route with repair; detailed route stopped at iteration 10
+     - -0.628 (global routes, propagated clocks)
+     - -278.3
+     - -0.114 (func, global routes)
+     - 0
+     - 257 after ten iterations, not converging
+     - see record
