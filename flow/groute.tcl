@@ -9,13 +9,13 @@ load_stage 6_cts
 # The SRAMs' Metal4 supply pins run to their edges, and a gcell that a macro covers only in part
 # keeps Metal4 capacity. In a trial the detailed router then left Metal4 stubs 2 to 4 um inside the
 # far edge of list macro C1, shorted to those pins. A Metal4 obstruction covers each macro and its
-# halo beyond the edge opposite its pins. The signal pins are on Metal2 at the pin edge. The sides
-# stay open: with the halo closed there too, the pass-through wires lost the Metal4 strip between
-# the die edge and macros L2 and L4 where they step to their tracks, and 270 Metal5 shorts stayed
-# at the pins.
+# halo on the three edges without pins, within the core. The signal pins are on Metal2 at the pin
+# edge. The strip between the die edge and the core stays open: closed, it took the Metal4 that
+# the pass-through wires need beside macros L2 and L4 to step to their tracks, and 270 Metal5
+# shorts stayed at the pins.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set die [$block getDieArea]
+set core [$block getCoreArea]
 set halo [expr {round($macro_halo * $dbu)}]
 set metal4 [[ord::get_db_tech] findLayer Metal4]
 dict for {role inst} [macro_roles] {
@@ -27,8 +27,9 @@ dict for {role inst} [macro_roles] {
   } else {
     set low [$box yMin]
   }
-  odb::dbObstruction_create $block $metal4 [$box xMin] [expr {max([$die yMin], $low)}] [$box xMax] \
-    [expr {min([$die yMax], $high)}]
+  odb::dbObstruction_create $block $metal4 [expr {max([$core xMin], [$box xMin] - $halo)}] \
+    [expr {max([$core yMin], $low)}] [expr {min([$core xMax], [$box xMax] + $halo)}] \
+    [expr {min([$core yMax], $high)}]
 }
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
