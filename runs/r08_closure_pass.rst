@@ -137,8 +137,17 @@ shorts:
 The Metal4 keep-out had been drawn over the halo on the sides of each macro too. L2 and L4 start
 5 um from the die edge, so that closed the Metal4 strip where each pass-through wire steps from
 its pin to the track that its global route gives it, and the router could only jog on Metal5. The
-keep-out now covers the macro and its halo beyond the edge opposite the pins alone, and the run
-went on from the global route with that change (commit 9a99f45).
+keep-out was then drawn over the macro and its halo beyond the edge opposite the pins alone
+(commit 9a99f45). That global route ended with no overflow again, but the incremental route after
+the electrical repair stopped in the router:
+
+.. code-block:: text
+
+   [ERROR GRT-0183] Net u_list_path/u_llr_unit/_0600_: heap underflow during 3D maze routing.
+
+The keep-out now covers each macro and its halo on the three edges without pins as at first, but
+only within the core, so that the 5 um strip between the die edge and macros L2 and L4 stays open
+for the pass-through wires (commit c91a76f).
 
 PENDING
 
