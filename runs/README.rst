@@ -117,3 +117,12 @@ them, for the command's ``record`` check.
      - 0
      - 257 after ten iterations, not converging
      - see record
+   * - `r08 <r08_closure_pass.rst>`_
+     - c91a76f
+     - global route with repair; detailed route at iteration 10 when the session ended
+     - -0.677 (global routes, propagated clocks)
+     - -309.5
+     - -0.085 (func, global routes)
+     - 0
+     - 94 at iteration 10, falling
+     - see record

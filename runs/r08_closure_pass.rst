@@ -1,5 +1,5 @@
-Closure pass: port buffers, a designed clock tree, routing kept off the macros, repair at every stage
-====================================================================================================
+Closure pass: port buffers, a new clock tree, routing kept off the macros, repair at each stage
+===============================================================================================
 
 Run: ``make finish THREADS=8`` on the flow of commit f8c418e (RTL frozen at e97ca78, synthesis
 unchanged), from synthesis to GDS, then the sign-off checks on ``9_final.odb`` and ``9_final.gds``.
@@ -111,13 +111,16 @@ came from repairing after the antenna repair; in this order it does not occur.
 .. code-block:: text
 
    overflowing gcells after global routing: 0          (global route 1.5 minutes)
-   worst slack max -1.048                              (before repair)
-   [INFO RSZ-0040] Inserted 650 buffers.
-   [INFO RSZ-0051] Resized 919 instances
+   worst slack max -1.049                              (before repair)
+   [INFO RSZ-0040] Inserted 624 buffers.
+   [INFO RSZ-0051] Resized 916 instances
    overflowing gcells after timing repair: 0
    [INFO GRT-0012] Found 0 antenna violations.
-   wns max -0.628   tns max -278.345   worst slack min -0.114
-   stage time 1909.38 s
+   wns max -0.677   tns max -309.478   worst slack min -0.085
+   stage time 2352.12 s
+
+These are the figures of the last global route (commit c91a76f). The first, with the keep-out drawn
+to the die edge, read -0.628 ns (TNS -278.3) and -0.114 ns of hold.
 
 Detailed route, antennas and ECO
 --------------------------------
@@ -149,9 +152,30 @@ The keep-out now covers each macro and its halo on the three edges without pins 
 only within the core, so that the 5 um strip between the die edge and macros L2 and L4 stays open
 for the pass-through wires (commit c91a76f).
 
-PENDING
+The detailed route of that global route was still running when this record was written. Its
+violations went 34,256, 8,199, 8,058, 289, 170, 156, 139, 121, 111 and 94 in the first ten
+iterations, falling by about a tenth an iteration at three minutes each. At the fifth iteration
+none of the 156 was at the pass-through pins any more: 134 were Metal5 shorts and 18 Metal4 shorts,
+in the halos above macro L3 and above the list macros and the LLR buffer, where a vertical net
+crosses the pass-through stage nets or the macro edge on Metal5 because the keep-out closes
+Metal4 there:
+
+.. code-block:: text
+
+   violation type: Short
+     srcs: net:u_tree/net42381 net:u_pass_through/net43694
+     bbox = (1385.3200, 1592.9600) - (1385.5200, 1593.1600) on Layer Metal5
+
+The run ended with the session, so it reached no routed database, and the antenna, ECO and finish
+stages and the sign-off checks did not run on this flow. The next pass should draw the keep-out
+over the macro only, up to the gcell row that the macro's far edge ends in, and leave the halo to
+Metal4.
 
 Sign-off
 --------
 
-PENDING
+No sign-off check ran on a layout of this flow. Run r07 remains the last complete sign-off, and
+``signoff/pending`` keeps its rows, each with what the flow now does about it. What ran on this
+flow: CI on commit b24e30e and again on 9a99f45 (model, sign-off function checks, flow through
+stitching, early sign-off, floorplan and scan targets, pin order, scan shift, proofs, four-state
+run), 9 of 9 passed.

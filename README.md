@@ -14,13 +14,14 @@ and the flow runs from synthesis through placement, scan stitching with port buf
 tree, global routing with repair, detailed routing, antenna repair, a timing ECO on the extracted
 routes and GDS, then the hand-off views. The last complete pass to GDS with every sign-off check is
 run r07. Run r08 rebuilt the clock tree and the global route on this flow (figures below); its
-detailed route and sign-off are recorded in `runs/r08_closure_pass.rst` as far as they ran. Every
+detailed route was at 94 violations and falling when the session ended, so no layout of this flow
+has been signed off yet (`runs/r08_closure_pass.rst`). Every
 failing item of the last sign-off run is in `signoff/pending` with its figure.
 
 ## Targets and results
 
 Figures come from commit f6a53f6 (runs r06 and r07) unless the run column names r08, whose figures
-come from commit 9a99f45. Records are in `runs/`.
+come from commit c91a76f. Records are in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -31,11 +32,12 @@ come from commit 9a99f45. Records are in `runs/`.
 | synthesized cells | planned 110,000, at most 165,000 | 117,590 as the command counts them (108,110 logic cells without buffers) | `size` on the synthesized netlist |
 | setup at slow corner, placed with ideal clocks | within 5% of 8.695 ns (-0.43 ns) | -0.215 ns (TNS -11.9 ns) | r06, repeated in r08 |
 | setup at slow corner, after the clock tree | | -0.418 ns (TNS -133.4 ns) | r08 |
-| setup at slow corner, global routes after repair | | -0.628 ns (TNS -278.3 ns) | r08 |
+| setup at slow corner, global routes after repair | | -0.677 ns (TNS -309.5 ns) | r08 |
 | setup at slow corner, routed and extracted | 0 | -1.349 ns (1,692 endpoints) | r07 (`slack`) |
 | hold, every corner and mode | 0 | -0.476 ns in `func`, -2.316 ns in `shift` | r07 (`slack`) |
 | clock skew, `clk`, slow / fast | about 0.15 ns aimed at | 0.431 / 0.329 ns after the tree (r07: 0.643 / 0.520 there, 0.483 / 0.213 routed) | r08 (clock report) |
 | global-route overflow | none | 0 gcells | r08 |
+| detailed-route violations | none | 94 at iteration 10, falling, not finished | r08 |
 | utilization (cells and macros over the core) | 52% at placement | 52.2% placed, 55.0% routed | r06, r07 |
 | die, 3:2 | at most 2850 x 1900 um | 2850 x 1900 um (5.415 mm2) | r07 (`goals`) |
 | scan chains | eight, by domain | 7 x 1382 or 1383 on `clk`, 1 x 75 on `pclk`; shift simulation passes | CI |
