@@ -43,6 +43,7 @@ foreach inst [$block getInsts] {
 }
 
 # Repair, with every existing cell held in place
+macro_keepout_create
 global_route -start_incremental
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -101,6 +102,7 @@ foreach net $nets {
 }
 puts "ECO: [llength $nets] nets routed again"
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/8_2_eco_congestion.rpt
+macro_keepout_destroy
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 detailed_route -output_drc $build_dir/reports/8_2_eco_drc.rpt -drc_report_iter_step 5 -verbose 1
 

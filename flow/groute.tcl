@@ -5,32 +5,11 @@ source [file join [file dirname [info script]] route_layers.tcl]
 set ::clock_tree_built 1
 load_stage 6_cts
 
-# Metal4 keep-out over the SRAMs
-# The SRAMs' Metal4 supply pins run to their edges, and a gcell that a macro covers only in part
-# keeps Metal4 capacity. In a trial the detailed router then left Metal4 stubs 2 to 4 um inside the
-# far edge of list macro C1, shorted to those pins. A Metal4 obstruction covers each macro and its
-# halo on the three edges without pins, within the core. The signal pins are on Metal2 at the pin
-# edge. The strip between the die edge and the core stays open: closed, it took the Metal4 that
-# the pass-through wires need beside macros L2 and L4 to step to their tracks, and 270 Metal5
-# shorts stayed at the pins.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
-set halo [expr {round($macro_halo * $dbu)}]
-set metal4 [[ord::get_db_tech] findLayer Metal4]
-dict for {role inst} [macro_roles] {
-  set box [$inst getBBox]
-  set low [expr {[$box yMin] - $halo}]
-  set high [expr {[$box yMax] + $halo}]
-  if {[$inst getOrient] eq "MX"} {
-    set high [$box yMax]
-  } else {
-    set low [$box yMin]
-  }
-  odb::dbObstruction_create $block $metal4 [expr {max([$core xMin], [$box xMin] - $halo)}] \
-    [expr {max([$core yMin], $low)}] [expr {min([$core xMax], [$box xMax] + $halo)}] \
-    [expr {min([$core yMax], $high)}]
-}
+# Keep-out over the SRAMs for the global router (see route_layers.tcl), taken away before saving
+# The strip between the die edge and the core stays open: closed, it took the Metal4 that the
+# pass-through wires need beside macros L2 and L4 to step to their tracks, and 270 Metal5 shorts
+# stayed at the pins (r08).
+macro_keepout_create
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 pin_access
@@ -57,6 +36,7 @@ proc check_overflow {report step} {
 set congestion_report $build_dir/reports/7_groute_congestion.rpt
 file delete -force $congestion_report
 global_route -congestion_report_file $congestion_report -allow_congestion -verbose
+check_gcell_grid
 save_image -width 800 $build_dir/7_groute.png
 check_overflow $congestion_report "global routing"
 
@@ -119,6 +99,7 @@ set_dont_touch [get_nets $kept_nets]
 check_placement -verbose
 check_antennas -report_file $build_dir/reports/7_groute_antennas.rpt
 
+macro_keepout_destroy
 global_connect
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 save_stage 7_groute

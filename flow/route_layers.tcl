@@ -1,4 +1,8 @@
 # Global-route capacity, set in every stage that routes globally
+
+# The global router's gcell (15 Metal2 pitches), from the die origin
+set gcell_size 7.2
+
 # Crowding Metal2 slows detailed routing most on this kit, so the lower layers keep the larger
 # reserve. Metal4 and Metal5 carry the broadcast, the stall fanout and the pass-through band.
 # The global router closes the top routing layer over a BLOCK instance whose obstructions reach the
@@ -33,4 +37,83 @@ proc global_route_layers {} {
     -layer Metal5 -adjustment 0.3
   set_global_routing_region_adjustment [list $core_left [expr {$row_n2_y + $pass_band_high}] $core_right $core_top] \
     -layer Metal5 -adjustment 0.3
+}
+
+# Keep-out over the SRAMs for the global router only
+# A gcell that a macro covers only in part keeps capacity on Metal2 to Metal4, so the global router
+# planned wires there and the detailed router left stubs 2 to 4 um inside the far edge of list macro
+# C1, shorted to its Metal4 supply pins. On the three edges without pins, each macro's keep-out
+# therefore reaches out to the next gcell line, within the core: Metal4 over the whole macro, Metal2
+# and Metal3 in the strips between the macro's edges and those lines (the macro's own obstructions
+# close them inside). The pin edge stays at the macro's edge. The keep-out is taken away again
+# before detailed routing: kept there, it closed Metal4 in the halos, and the detailed router
+# stepped across the wires along the macros' far edges on Metal5 against its direction (r08).
+proc macro_keepout_create {} {
+  global gcell_size
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set step [expr {round($gcell_size * $dbu)}]
+  set created {}
+  dict for {role inst} [macro_roles] {
+    set box [$inst getBBox]
+    set x0 [$box xMin]
+    set y0 [$box yMin]
+    set x1 [$box xMax]
+    set y1 [$box yMax]
+    # Out to the gcell lines beyond each edge, the pin edge excepted, within the core
+    set left [expr {max([$core xMin], ($x0 / $step) * $step)}]
+    set right [expr {min([$core xMax], (($x1 + $step - 1) / $step) * $step)}]
+    if {[$inst getOrient] eq "MX"} {
+      set bottom [expr {max([$core yMin], ($y0 / $step) * $step)}]
+      set top $y1
+    } else {
+      set bottom $y0
+      set top [expr {min([$core yMax], (($y1 + $step - 1) / $step) * $step)}]
+    }
+    set boxes [list [list Metal4 $left $bottom $right $top]]
+    foreach layer {Metal2 Metal3} {
+      lappend boxes [list $layer $left $bottom $x0 $top] [list $layer $x1 $bottom $right $top]
+      if {$top > $y1} {
+        lappend boxes [list $layer $x0 $y1 $x1 $top]
+      }
+      if {$bottom < $y0} {
+        lappend boxes [list $layer $x0 $bottom $x1 $y0]
+      }
+    }
+    foreach entry $boxes {
+      lassign $entry layer bx0 by0 bx1 by1
+      if {$bx1 > $bx0 && $by1 > $by0} {
+        lappend created [odb::dbObstruction_create $block [$tech findLayer $layer] $bx0 $by0 $bx1 $by1]
+      }
+    }
+  }
+  set ::macro_keepouts $created
+  puts "macro keep-out: [llength $created] obstructions"
+}
+
+proc macro_keepout_destroy {} {
+  foreach obstruction $::macro_keepouts {
+    odb::dbObstruction_destroy $obstruction
+  }
+  puts "macro keep-out: [llength $::macro_keepouts] obstructions removed"
+  set ::macro_keepouts {}
+}
+
+# The keep-out's edges assume the global router's gcell; a grid of another size stops the stage
+proc check_gcell_grid {} {
+  global gcell_size
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set grid [$block getGCellGrid]
+  if {$grid eq "NULL"} {
+    error "no gcell grid after global routing"
+  }
+  set xs [$grid getGridX]
+  set ys [$grid getGridY]
+  set step [expr {round($gcell_size * $dbu)}]
+  if {[lindex $xs 0] != 0 || [lindex $ys 0] != 0 || [lindex $xs 1] != $step || [lindex $ys 1] != $step} {
+    error "gcell grid [lrange $xs 0 1] [lrange $ys 0 1] differs from the keep-out's $gcell_size um from 0"
+  }
 }
