@@ -7,6 +7,11 @@ synth = "build/flow/1_2_yosys.v"
 odb = "build/flow/9_final.odb"
 gds = "build/flow/9_final.gds"
 
+# The kit's main DRC rules, as a release of this size runs them: a release of over 10,000 cells
+# leaves the extra rules out, and with them the deck takes over an hour on this 5.4 mm2 die
+[decks]
+extra_rules = false
+
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
