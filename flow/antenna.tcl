@@ -1,6 +1,7 @@
 # Antenna repair on the detailed routes: diodes beside the gates, then the touched nets routed again
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] route_layers.tcl]
+source [file join [file dirname [info script]] route_retry.tcl]
 
 set ::clock_tree_built 1
 load_stage 8_route
@@ -23,7 +24,7 @@ while {[check_antennas -report_file $build_dir/reports/8_1_antenna_round$round.r
   set_dont_touch [get_nets $kept_nets]
   check_placement -verbose
   set_routing_layers -signal $min_routing_layer-$max_routing_layer
-  detailed_route {*}$route_arguments
+  detailed_route_retrying $route_arguments $build_dir/logs/8_1_antenna_route$round.log
   global_route_layers
 }
 puts "antenna repair rounds: $round"

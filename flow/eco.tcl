@@ -2,6 +2,7 @@
 # new and resized cells are legalized and their nets routed again
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] route_layers.tcl]
+source [file join [file dirname [info script]] route_retry.tcl]
 
 set ::clock_tree_built 1
 load_stage 8_1_antenna
@@ -104,7 +105,8 @@ puts "ECO: [llength $nets] nets routed again"
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/8_2_eco_congestion.rpt
 macro_keepout_destroy
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
-detailed_route -output_drc $build_dir/reports/8_2_eco_drc.rpt -drc_report_iter_step 5 -verbose 1
+detailed_route_retrying [list -output_drc $build_dir/reports/8_2_eco_drc.rpt -drc_report_iter_step 5 -verbose 1] \
+  $build_dir/logs/8_2_eco_route.log
 
 set violations 0
 if {[file exists $build_dir/reports/8_2_eco_drc.rpt]} {

@@ -1,0 +1,42 @@
+# Detailed routing on a routed database, run again where a pin has lost its access points
+# On a routed database the detailed router can stop with DRT-1231 (a pin without access point) on a
+# net that the repair did not touch. The wires of each net named are then taken away and the route
+# is run again, at most three times. Any other error stops the stage.
+proc detailed_route_retrying {arguments log} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    set ::route_retry_arguments $arguments
+    if {![catch {tee -file $log route_retry_once} message]} {
+      return
+    }
+    if {![string match "*DRT-1231*" $message]} {
+      error $message
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} [exec cat $log]]
+    if {[llength $pins] == 0} {
+      error "DRT-1231 with no pin named in $log"
+    }
+    foreach {line pin} $pins {
+      set split [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+      if {$inst eq "NULL"} {
+        error "DRT-1231 names $pin, whose instance is not in the database"
+      }
+      set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "DRT-1231 names $pin, which has no net"
+      }
+      set net [$iterm getNet]
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      puts "detailed route attempt $attempt: DRT-1231 at $pin, wires of [$net getName] taken away"
+    }
+  }
+  error "detailed routing stopped with DRT-1231 three times"
+}
+
+proc route_retry_once {} {
+  detailed_route {*}$::route_retry_arguments
+}
