@@ -234,14 +234,16 @@ ci-early: $(BUILD)/5_stitch.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/5_stitch.odb --out build/signoff_early
 
 # Everything from the sources to GDS, then the own checks and the whole sign-off run. The IR sources
-# are written again from the final grid first, since the sign-off run reads them.
+# are written again from the final grid first, since the sign-off run reads them. SIGNOFF_FLAGS=--record
+# renews runs/signoff.csv from this run.
+SIGNOFF_FLAGS ?=
 signoff: $(BUILD)/9_final.odb
 	@failed=0; \
 	for target in check-floorplan check-pin-order scan-sim clock-report check-tm2 formal xcheck check-liberty; do \
 	  $(MAKE) --no-print-directory $$target || { echo "FAIL $$target"; failed=1; }; \
 	done; \
 	$(MAKE) --no-print-directory ir-sources IR_DB=$(BUILD)/9_final.odb || { echo "FAIL ir-sources"; failed=1; }; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff || { echo "FAIL signoff run"; failed=1; }; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff || { echo "FAIL signoff run"; failed=1; }; \
 	exit $$failed
 
 clean:
