@@ -1,7 +1,9 @@
 # Detailed routing on a routed database, run again where a pin has lost its access points
 # On a routed database the detailed router can stop with DRT-1231 (a pin without access point) on a
-# net that the repair did not touch. The wires of each net named are then taken away and the route
-# is run again, at most three times. Any other error stops the stage.
+# net that the repair did not touch. In the antenna round of r09 it stopped so at list macro C1, at
+# one pin after another once each pin's net had been routed again alone. So where the pin named is
+# an SRAM's, the wires of every signal net on that SRAM are taken away, and otherwise those of the
+# pin's net; then the route is run again, at most three times. Any other error stops the stage.
 proc detailed_route_retrying {arguments log} {
   set block [ord::get_db_block]
   for {set attempt 1} {$attempt <= 3} {incr attempt} {
@@ -26,12 +28,25 @@ proc detailed_route_retrying {arguments log} {
       if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
         error "DRT-1231 names $pin, which has no net"
       }
-      set net [$iterm getNet]
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+      if {[[$inst getMaster] isBlock]} {
+        set nets {}
+        foreach macro_iterm [$inst getITerms] {
+          set net [$macro_iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial] && $net ni $nets} {
+            lappend nets $net
+          }
+        }
+      } else {
+        set nets [list [$iterm getNet]]
       }
-      puts "detailed route attempt $attempt: DRT-1231 at $pin, wires of [$net getName] taken away"
+      foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+        }
+      }
+      puts "detailed route attempt $attempt: DRT-1231 at $pin, wires of [llength $nets] nets on\
+        [$inst getName] taken away"
     }
   }
   error "detailed routing stopped with DRT-1231 three times"
