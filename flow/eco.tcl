@@ -9,13 +9,13 @@ load_stage 8_1_antenna
 global_route_layers
 set block [ord::get_db_block]
 
-# Extraction with the kit's OpenRCX rules, one SPEF for both corners
-set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-proc extract {name} {
-  global rcx_rules build_dir
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $rcx_rules
-  write_spef $build_dir/$name.spef
+# Extraction of a saved database in a session of its own (extract_spef.tcl), read at both corners
+proc extract {db name} {
+  global build_dir project_root
+  set ::env(EXTRACT_DB) $db
+  set ::env(EXTRACT_SPEF) $build_dir/$name.spef
+  exec openroad -exit -no_init -no_splash -threads $::env(THREADS) \
+    $project_root/flow/extract_spef.tcl > $build_dir/logs/$name.log 2>@1
   read_spef -corner slow $build_dir/$name.spef
   read_spef -corner fast $build_dir/$name.spef
 }
@@ -34,7 +34,7 @@ proc report_stage_timing {file} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
 }
 
-extract 8_2_eco_before
+extract $build_dir/8_1_antenna.odb 8_2_eco_before
 report_stage_timing $build_dir/reports/8_2_eco_before.rpt
 
 # Cells and masters before the repair
@@ -116,10 +116,10 @@ set antenna_nets [check_antennas -report_file $build_dir/reports/8_2_eco_antenna
 puts "ECO routing violations: $violations, antenna nets: $antenna_nets"
 
 global_connect
-extract 8_2_eco_after
-report_stage_timing $build_dir/reports/8_2_eco_after.rpt
 if {$violations > 0 || $antenna_nets > 0} {
   write_db $build_dir/8_2_eco_failed.odb
   error "the ECO left $violations routing violations and $antenna_nets antenna nets"
 }
 save_stage 8_2_eco
+extract $build_dir/8_2_eco.odb 8_2_eco_after
+report_stage_timing $build_dir/reports/8_2_eco_after.rpt
