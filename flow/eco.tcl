@@ -105,8 +105,31 @@ puts "ECO: [llength $nets] nets routed again"
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/8_2_eco_congestion.rpt
 macro_keepout_destroy
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
-detailed_route_retrying [list -output_drc $build_dir/reports/8_2_eco_drc.rpt -drc_report_iter_step 5 -verbose 1] \
-  $build_dir/logs/8_2_eco_route.log
+set route_arguments [list -output_drc $build_dir/reports/8_2_eco_drc.rpt -drc_report_iter_step 5 -verbose 1]
+detailed_route_retrying $route_arguments $build_dir/logs/8_2_eco_route.log
+
+# Antennas on the nets routed again, as in the antenna stage: up to three rounds of diodes and routing
+# (the first ECO of r09 routed clean and left two antenna nets)
+global_route_layers
+set round 0
+while {[check_antennas -report_file $build_dir/reports/8_2_eco_antenna_round$round.rpt] && $round < 3} {
+  incr round
+  set kept_nets {}
+  foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} {
+      lappend kept_nets [$net getName]
+    }
+  }
+  unset_dont_touch [get_nets $kept_nets]
+  repair_antennas sg13g2_antennanp -ratio_margin 10
+  set_dont_touch [get_nets $kept_nets]
+  check_placement -verbose
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer
+  detailed_route_retrying $route_arguments $build_dir/logs/8_2_eco_antenna_route$round.log
+  global_route_layers
+}
+puts "ECO antenna repair rounds: $round"
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 set violations 0
 if {[file exists $build_dir/reports/8_2_eco_drc.rpt]} {
