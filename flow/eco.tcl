@@ -51,7 +51,10 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
-repair_design
+# No electrical repair here: the nets that a new buffer makes have no extracted parasitics, so the
+# repair saw them without wire. In the first full ECO of r09 it put an sg13g2_buf_1 on a lane's
+# broadcast net for fanout, which then drove 0.267 pF routed with a 1.68 ns slew, and setup went from
+# -0.836 to -1.278 ns. Slews and loads are repaired on the global routes.
 repair_timing -setup -setup_margin 0.02 -skip_last_gasp
 repair_timing -hold -hold_margin 0.03
 
