@@ -54,8 +54,10 @@ foreach inst [$block getInsts] {
 # No electrical repair here: the nets that a new buffer makes have no extracted parasitics, so the
 # repair saw them without wire. In the first full ECO of r09 it put an sg13g2_buf_1 on a lane's
 # broadcast net for fanout, which then drove 0.267 pF routed with a 1.68 ns slew, and setup went from
-# -0.836 to -1.278 ns. Slews and loads are repaired on the global routes.
-repair_timing -setup -setup_margin 0.02 -skip_last_gasp
+# -0.836 to -1.278 ns. Slews and loads are repaired on the global routes. Setup is repaired by sizing
+# and pin swaps alone: with the cells held, no buffer could be placed (RSZ-0075), and without the
+# electrical repair before it, rebuffering stopped the stage (RSZ-0074, no tree from the global routes).
+repair_timing -setup -setup_margin 0.02 -skip_last_gasp -skip_buffering -skip_buffer_removal -skip_gate_cloning
 repair_timing -hold -hold_margin 0.03
 
 # Hold and removal in shift, on the same parasitics
