@@ -199,7 +199,7 @@ every port. The budgets hold for an ``sg13g2_buf_2`` driving each input and 10 f
 In ``func`` the scan ports have no budget, because ``test_mode``, ``scan_en`` and ``scan_in`` are held
 at 0 and ``scan_out`` is constant. The resets have no budget in ``func`` either. They are
 asynchronous, and inside the block the path from each reset pin is bounded to one period of its own
-clock (see `Timing models`_). The ``pclk`` chain is chain 3 in run r07 (see `Scan`_).
+clock (see `Timing models`_). The ``pclk`` chain is chain 3 in run r09 (see `Scan`_).
 
 
 Clocks and resets
@@ -235,32 +235,32 @@ Clock insertion delay
 ---------------------
 
 The block's clock report (``make clock-report``) read these figures on the final database of run
-r07. It times the clock from the edge at the clock pin to every sink, with the routes extracted at
+r09. It times the clock from the edge at the clock pin to every sink, with the routes extracted at
 nominal RC, and takes each sink midway between its early and late arrival. So neither the RC corner
 nor the derates are in its figures. Skew is the spread from the earliest to the latest register.
 
 =============================================  =========================  =========================
-Figure (ns, run r07)                           slow (1.08 V, 125 °C)      fast (1.32 V, -40 °C)
+Figure (ns, run r09)                           slow (1.08 V, 125 °C)      fast (1.32 V, -40 °C)
 =============================================  =========================  =========================
-``clk`` registers (9,679), earliest            2.304                      1.011
-``clk`` registers, mean                        2.525                      1.109
-``clk`` registers, latest                      2.787                      1.225
-``clk`` skew                                   0.483                      0.213
-``clk`` SRAM clock pins (14)                   2.494 to 2.609             1.099 to 1.150
-``pclk`` registers (75), earliest              0.712                      0.312
-``pclk`` registers, mean                       0.754                      0.328
-``pclk`` registers, latest                     0.774                      0.336
+``clk`` registers (9,679), earliest            2.465                      1.084
+``clk`` registers, mean                        2.692                      1.183
+``clk`` registers, latest                      2.988                      1.314
+``clk`` skew                                   0.523                      0.230
+``clk`` SRAM clock pins (14)                   2.634 to 2.822             1.162 to 1.244
+``pclk`` registers (75), earliest              0.749                      0.329
+``pclk`` registers, mean                       0.791                      0.345
+``pclk`` registers, latest                     0.811                      0.353
 ``pclk`` skew                                  0.062                      0.024
-``clk`` mean arrival in sign-off timing        3.509                      1.504
-``pclk`` mean arrival in sign-off timing       0.871                      0.372
 =============================================  =========================  =========================
 
-The last two rows are the mean register arrival from which the sign-off timing counts the port
-budgets, read on the same database with the corner's RC and the block's derates. They are later
-than the clock report's at both corners. The RC corner and derates cannot explain that at the fast
-corner, where min RC makes the arrival earlier and the derates move it by 5% at most, and the cause
-is still open. The chip's clock tree should therefore be balanced against the insertion delay in
-the timing models (see `Timing models`_), not against this table.
+The sign-off timing counts the port budgets from a mean register arrival that it reads with the
+corner's RC and the block's derates. On the final database of run r07 that was 3.509 ns for ``clk``
+and 0.871 ns for ``pclk`` at the slow corner (1.504 and 0.372 ns at the fast corner), later than
+that run's clock report (2.525 and 0.754 ns; 1.109 and 0.328 ns) at both corners. The RC corner and
+derates cannot explain that at the fast corner, where min RC makes the arrival earlier and the
+derates move it by 5% at most, and the cause is still open; it was not read again on run r09. The
+chip's clock tree should therefore be balanced against the insertion delay in the timing models
+(see `Timing models`_), not against this table.
 
 
 Settings and streams
@@ -284,7 +284,7 @@ Scan
 
 The block has eight scan chains, stitched in the netlist after placement. Chain i runs from
 ``scan_in[i]`` to ``scan_out[i]``, and no chain mixes ``clk`` and ``pclk`` flops. The lengths are
-those of the final netlist of run r07:
+those of the final netlist of run r09 (the same as in run r07):
 
 =====  ===============  ================  ========  =======
 Chain  Scan in          Scan out          Clock     Flops
@@ -307,7 +307,7 @@ later placement can give the ``pclk`` chain another number.
 * ``scan_en`` selects shift and opens every clock gate.
 * In shift the tester drives ``clk`` and ``pclk`` from one 25 MHz clock, so all eight chains shift
   together. A full load takes one cycle per flop of the longest chain, which is 55.3 us at 25 MHz
-  in run r07.
+  in run r09.
 * ``rst_n`` and ``presetn`` must be held high during shift.
 * A capture cycle must pulse only one of the two clocks. The shift timing drops the hold checks at
   the flops that the settings and status handshakes reach from the other clock, which is safe only
@@ -321,7 +321,7 @@ Power
 
 The block's supply pins are its vertical TopMetal1 straps, ``VDD`` and ``VSS``. The block's own grid
 uses the Metal1 rails, horizontal Metal5 straps and these TopMetal1 straps. The straps as placed in
-run r07:
+run r09 (read from its final DEF):
 
 =======  =========  =======  ======================  =========  ======  ==================
 Net      Layer      Width    First strap center (x)  Pitch      Straps  Extent (y)
@@ -334,7 +334,7 @@ Each ``VDD`` strap runs 2.2 um east of a ``VSS`` strap, so the pairs repeat ever
 block.
 
 TopMetal2 belongs to the chip, and nothing of the block is on it (``make check-tm2`` finds no
-TopMetal2 shape in the GDS of run r07). Over the block the chip must keep 5 um between two
+TopMetal2 shape in the GDS of run r09). Over the block the chip must keep 5 um between two
 TopMetal2 lines where one of them is wider than 5 um and they run side by side for more than 50 um,
 in power straps and rings too. This is the kit's wide-metal spacing rule TM2.bR. The kit's KLayout
 deck checks it as a recommended rule, so a precheck run or a run with ``--no_recommended`` skips it.

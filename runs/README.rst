@@ -2,8 +2,7 @@ Runs
 ====
 
 Each row is one run that decided something. Slack is setup at the slow corner in ``func`` with ideal
-clocks unless the row says otherwise. Overflow and DRC come from global and detailed routing, which
-only r07 reached. ``signoff.csv`` holds the main figures of r07 as ``signoff run --record`` wrote
+clocks unless the row says otherwise. Overflow and DRC come from global and detailed routing. ``signoff.csv`` holds the main figures of r07 as ``signoff run --record`` wrote
 them, for the command's ``record`` check.
 
 .. list-table::
@@ -125,4 +124,22 @@ them, for the command's ``record`` check.
      - -0.085 (func, global routes)
      - 0
      - 94 at iteration 10, falling
+     - see record
+   * - `r09 <r09_release_run.rst>`_, r08's last route to its end
+     - c91a76f
+     - detailed route of r08's last global route, all 64 iterations
+     - not read
+     - not read
+     - not read
+     - 0
+     - 4 Metal5 shorts at list macro C1, failed
+     - see record
+   * - `r09 <r09_release_run.rst>`_
+     - 7929687 to 5aaf145, clean clone
+     - ``make signoff``: global and detailed route, antennas, ECO, GDS, hand-off views, sign-off
+     - -0.776 (flow's extraction after the ECO; -0.665 on global routes)
+     - -162.6
+     - +0.049 (slow), +0.029 (fast), func, flow's extraction
+     - 0
+     - 0 router violations, 0 antenna nets
      - see record

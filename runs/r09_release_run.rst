@@ -1,0 +1,183 @@
+Release run: keep-out for the global router only, a clean detailed route, antennas, ECO and sign-off
+======================================================================================================
+
+Run: ``make signoff THREADS=8`` in a clean clone of commit 7929687 with an empty build folder,
+started 2026-12-25 11:05 UTC. The run was resumed three times with ``make signoff`` in the same
+clone after a fix to a later stage (commits c797a2c and 1b10408 for the antenna stage, 2835a8a for
+the ECO stage, f5d59bd for ``SIGNOFF_FLAGS``); each resumption redid only the stages whose inputs
+had changed, since every stage is keyed to the content of its inputs. The last resumption ran
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record``. Synthesis, floorplan, placement, stitching and
+the clock tree repeated r08 exactly (clock tree: setup -0.418 ns, hold +0.037 ns, as in r08).
+
+Global route
+------------
+
+The last detailed route of r08 (commit c91a76f) was run again to its end beside this run, from the
+same global-route database. It repeated r08's first ten iterations exactly and then went on: 94,
+25, 25, 18, ..., 16 for fifteen iterations, then 4 from iteration 30 to the router's last iteration
+(64), and failed with 4 violations. All four were Metal5 shorts against the VSS pins on the far
+edge of list macro C1, where Metal4 was closed by the keep-out:
+
+.. code-block:: text
+
+   violation type: Short
+     srcs: net:VSS net:u_list_path/u_writer/net69711
+     bbox = (366.1600, 214.3000) - (366.3600, 216.1000) on Layer Metal5
+
+The keep-out was an obstruction in the database, so the detailed router saw it too. It closed
+Metal4 in the 10 um halos above macro L3 and the list macros, and the router stepped across the
+wires that run along those edges on Metal5, against its direction. The keep-out is now for the
+global router only (commit e95128a): on Metal4 over each macro and on Metal2 and Metal3 in the
+strips beyond its three edges without pins, each out to the next gcell line (7.2 um), within the
+core, and it is removed before the database is saved. The global route of this run:
+
+.. code-block:: text
+
+   macro keep-out: 44 obstructions
+   overflowing gcells after global routing: 0
+   worst slack max -1.038                                      (before repair)
+   [INFO RSZ-0040] Inserted 647 buffers.
+   [INFO RSZ-0051] Resized 953 instances: 953 up, 0 up match, 0 down, 0 VT
+   [INFO RSZ-0032] Inserted 328 hold buffers.
+   overflowing gcells after timing repair: 0
+   [INFO GRT-0015] Inserted 236 diodes.
+   macro keep-out: 44 obstructions removed
+   wns max -0.665   tns max -285.687   worst slack min 0.011
+   stage time 2806.87 s
+
+Detailed route
+--------------
+
+The detailed route converged to no violation in 25 iterations (34 minutes at 8 threads):
+
+.. code-block:: text
+
+   33659, 8353, 7935, 94, 5, 5, 5, 5, 5, 5, 5, 12, 9, 9, 9, 3, 3, 3, 3, 8, 5, 3, 2, 2, 0
+   detailed routing violations: 0
+   [INFO ANT-0002] Found 11 net violations.
+   stage time 2059.41 s
+
+Antennas
+--------
+
+The antenna stage inserts diodes for the 11 nets and routes again. Loaded from the routed database,
+the detailed router stopped in its first iteration at a pin of list macro C1, the one macro whose
+pin edge lies on a gcell line (y = 151.2 um, 21 gcells):
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_list_path/g_list\[1\].u_list_buffer/u_macro/A_DIN[40] does not have access point
+
+The same stop was seen on the antenna round of the routed r08 database, at A_DOUT[23] of the same
+macro, and again at A_DIN[24] once that pin's net alone had been routed again. The stage now takes
+away the wires of every signal net on an SRAM named by DRT-1231 and routes again (commit 1b10408);
+that gcell line is a likely cause, not a proven one. With it:
+
+.. code-block:: text
+
+   detailed route attempt 1: DRT-1231 at u_list_path/g_list\[1\].u_list_buffer/u_macro/A_DIN[40], wires of 342 nets on u_list_path/g_list\[1\].u_list_buffer/u_macro taken away
+   [INFO GRT-0015] Inserted 20 diodes.
+   1096, 19, 9, 3, 3, 2, 2, 2, 2, 2, 2, 2, 9, 0            (violations by iteration)
+   antenna nets left: 0, routing violations: 0
+   stage time 973.51 s
+
+ECO
+---
+
+The first ECO stopped in its detailed route on non-orthogonal wires of 2-pin nets (tie cells to
+SRAM pins, output buffers to ports) that the routed database did not have:
+
+.. code-block:: text
+
+   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(48.96, 151.33) end=(49.92, 136.92), layer Metal2 on net net56830
+
+In ``8_1_antenna.odb`` that net's wire is two orthogonal Metal2 segments. The ECO had extracted
+parasitics in the same session, and OpenRCX reorders the wires of the database it reads (OpenROAD
+issue 11471 reports the same: extraction turns a clean route into one with shorts). Extraction now
+runs in a session of its own that saves nothing, the ECO reads its SPEF, and the routed database is
+saved before the extraction that reports it (commit 2835a8a).
+
+Extracted, before the ECO:
+
+.. code-block:: text
+
+   slow corner: setup -0.836 ns, hold -0.293 ns
+   fast corner: setup 3.233 ns, hold -0.229 ns
+   max slew: 22 pins, worst 1.03 ns against 0.60 at list macro A_DIN[29]
+
+The first full ECO routed clean and left two antenna nets, so the ECO now repairs antennas on the
+nets it routes again, as the antenna stage does (commit 7e986e9). Read in a session of its own on
+that ECO's database, setup had become worse, though its total had improved:
+
+.. code-block:: text
+
+   slow corner: setup -1.278 ns, hold 0.049 ns      (before the ECO: -0.836 ns, -0.293 ns)
+   fast corner: setup 2.974 ns, hold 0.019 ns       (before the ECO: 3.233 ns, -0.229 ns)
+   tns max -207.932                                 (before the ECO: -286.368)
+
+The worst path ran from a survivor history register into lane 4 through ``fanout70007``, an
+``sg13g2_buf_1`` that the ECO's electrical repair had added for fanout on the lane's broadcast net:
+
+.. code-block:: text
+
+   8    0.267    1.679    1.315    5.425 ^ fanout70007/X (sg13g2_buf_1)
+
+The nets that a repair makes have no extracted parasitics, so the repair saw that net without its
+wire. The ECO now repairs setup and hold only, and slews and loads stay with the global-route stage
+(commit cd7ec8c). Without the electrical repair before it, the setup repair stopped the stage while
+rebuffering:
+
+.. code-block:: text
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_tree/u_sorter/child_largest\[8\]$_DFF_P_/Q' and net 'u_tree/u_sorter/child_largest\[8\]' at grid (1537200, 212400): found route to 1 pins, expected 5
+
+It had placed no buffer in the first ECO either (``RSZ-0075 makeBufferedNet failed``, with every
+existing cell held in place), so setup is now repaired by sizing and pin swaps alone (commit
+5aaf145).
+
+The ECO of the run, with these changes:
+
+.. code-block:: text
+
+   [INFO RSZ-0051] Resized 706 instances: 706 up, 0 up match, 0 down, 0 VT
+   [INFO RSZ-0043] Swapped pins on 460 instances.
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   [INFO RSZ-0032] Inserted 17 hold buffers.
+   ECO: 692 new or resized cells
+   ECO: 1494 nets routed again
+   detailed route attempt 1: DRT-1231 at u_list_path/g_list\[1\].u_list_buffer/u_macro/A_DIN[40], wires of 342 nets on u_list_path/g_list\[1\].u_list_buffer/u_macro taken away
+   [INFO ANT-0002] Found 2 net violations.
+   [INFO GRT-0015] Inserted 2 diodes.
+   ECO antenna repair rounds: 1
+   ECO routing violations: 0, antenna nets: 0
+   tns max -162.590
+   slow corner: setup -0.776 ns, hold 0.049 ns
+   fast corner: setup 2.913 ns, hold 0.029 ns
+   stage time 2304.57 s
+
+These figures are the flow's, from its own extraction with the kit's OpenRCX rules at one nominal
+RC, with the block's derates and uncertainty; the sign-off's figures follow.
+
+Finish and own checks
+---------------------
+
+Filler cells, supplies, GDS (stage time 114 s). The own checks of ``make signoff`` on the final
+database: floorplan and scan targets pass, the pin order check passes, the TopMetal2 check passes
+(no shape), and the clock report reads:
+
+.. code-block:: text
+
+   clock clk: 9679 registers, 14 SRAM clock pins, 79 clock gates, 3371 buffers and inverters
+     slow registers: insertion 2.465 to 2.988 ns, mean 2.692 ns, skew 0.523 ns
+     slow clock-pin slew at most 0.064 ns (u_list_path/g_hold\[1\].list_q\[23\]$_DFF_P_/CLK)
+     fast registers: insertion 1.084 to 1.314 ns, mean 1.183 ns, skew 0.230 ns
+   clock pclk: 75 registers, 0 SRAM clock pins, 3 clock gates, 34 buffers and inverters
+     slow registers: insertion 0.749 to 0.811 ns, mean 0.791 ns, skew 0.062 ns
+
+The skew on ``clk`` grew from 0.431 ns after the tree to 0.523 ns routed (r07: 0.483 ns), against
+the 0.15 ns aimed at.
+
+.. figure:: r09_routed_layout.png
+   :width: 600
+
+   Final layout of run r09.
