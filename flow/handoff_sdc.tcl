@@ -44,7 +44,18 @@ set delay_pattern {^(set_input_delay|set_output_delay) (\S+) (.*) -reference_pin
 set resolved_keys {}
 set ports_of [dict create]
 set plain_lines {}
+set in_exception 0
+set continued 0
 foreach line [split [read [open $written_sdc]] "\n"] {
+  # Timing exceptions may name the block's inner pins (in shift, the hold exception at the handshake
+  # D pins). They are kept as written, for a chip that times the block's netlist flat; any other
+  # command on an inner object stops the stage.
+  if {[regexp {^(set_false_path|set_multicycle_path|set_max_delay|set_min_delay)( |$)} $line]} {
+    set in_exception 1
+  } elseif {!$continued} {
+    set in_exception 0
+  }
+  set continued [string match {*\\} $line]
   # The reader sets the block's scope itself, so current_design is left out
   if {$line eq "" || [string match "#*" $line] || [string match "current_design *" $line]} {
     continue
@@ -74,8 +85,8 @@ foreach line [split [read [open $written_sdc]] "\n"] {
     }
     continue
   }
-  if {[regexp {get_(pins|cells|nets)} $line]} {
-    error "written SDC names an inner object: $line"
+  if {[regexp {get_(pins|cells|nets)} $line] && !$in_exception} {
+    error "written SDC names an inner object outside a timing exception: $line"
   }
   lappend plain_lines $line
 }
