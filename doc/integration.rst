@@ -88,13 +88,13 @@ Some timing is not in the models:
 (routed netlist, the same corner's SPEF, the block's ``func`` constraints without drivers). It fails
 where a port differs by more than 20 ps, is timed on one side only, or where either run does not
 complete. The reset ports are shown and not compared, for the reason above. On the final layout of
-run r07 every compared port agrees within 11 ps:
+run r09 every compared port agrees within 12 ps:
 
 ======  ================  ===================================  ===================================
 Corner  Ports compared    Largest setup difference             Largest hold difference
 ======  ================  ===================================  ===================================
-slow    483               -10.9 ps (``lvl_valid``)             +10.1 ps (``pass_out_data[90]``)
-fast    483               +6.4 ps (``pass_out_data[71]``)      +5.0 ps (``pass_out_data[90]``)
+slow    483               -11.8 ps (``lvl_valid``)             -8.6 ps (``pass_in_data[107]``)
+fast    483               -5.3 ps (``pass_in_data[65]``)       -6.5 ps (``pass_out_data[22]``)
 ======  ================  ===================================  ===================================
 
 A positive difference means the model gives more slack than the flat block.
@@ -105,12 +105,15 @@ Constraints for the chip
 The block's own SDC counts its port delays from the clock arrival at a reference register near
 the mean of the tree, which only the full netlist can resolve. The hand-off SDC of each mode and
 corner is written from it on the final layout, with every port delay counted from the clock port
-instead. It names only ports and clocks, and keeps the block's clocks, uncertainty, derates, output
-loads, case analysis and exceptions. For example, the reference register's clock arrives 3.078 ns
-(late) and 2.785 ns (early) after the edge at ``clk`` at the slow corner, so the ``lvl_data`` budget
-of 3.5 ns becomes an input delay of 6.578 ns and its minimum of 0 ns one of 2.785 ns. Read on the
-flat netlist with the slow SPEF, the hand-off ``func`` SDC of the slow corner gives every port the
-same setup and hold slack as the block's own SDC (988 figures on the final layout of run r07).
+instead. It names ports and clocks, and keeps the block's clocks, uncertainty, derates, output
+loads, case analysis and exceptions; only a timing exception may name inner pins, as the ``shift``
+SDC's hold exception at the handshake D pins does, for a chip that times the block's netlist flat.
+For example, on the final layout of run r09 the reference register's clock arrives 3.430 ns (late)
+and 3.103 ns (early) after the edge at ``clk`` at the slow corner, so the ``lvl_data`` budget of
+3.5 ns becomes an input delay of 6.930 ns and its minimum of 0 ns one of 3.103 ns. Read on the flat
+netlist with the slow SPEF, the hand-off ``func`` SDC of the slow corner gave every port the same
+setup and hold slack as the block's own SDC (988 figures on the final layout of run r07; this
+comparison was not repeated on run r09).
 
 
 Outline and pins
@@ -350,25 +353,25 @@ the block's 3%. A coarser TopMetal2 pitch over the block makes the block's figur
 Power and IR drop
 -----------------
 
-The power comes from the sign-off of the final layout of run r07, with the switching activity of
-the testbench run ``workload``. That run keeps the level stream valid and the LLR stream ready for
-61 us, with ``clk`` at 115 MHz and ``pclk`` at 50 MHz. Power is given at the typical corner
+The power comes from the sign-off of the final layout of run r09 (its ``signoff run --release``),
+with the switching activity of the testbench run ``workload``. That run keeps the level stream
+valid and the LLR stream ready for 61 us, with ``clk`` at 115 MHz and ``pclk`` at 50 MHz. Power is given at the typical corner
 (1.20 V, 25 °C) in ``func``, and the IR drop is for that power with the sources above. The power
 is split two ways, by kind and by group of cells, and each split adds up to the total.
 
 ======================================  ================
-Figure                                  Run r07
+Figure                                  Run r09
 ======================================  ================
-total power                             100.2 mW
-internal                                65.3 mW
-switching                               34.9 mW
+total power                             101.3 mW
+internal                                65.9 mW
+switching                               35.4 mW
 leakage                                 0.03 mW
-clock network                           28.8 mW
-registers                               29.5 mW
-combinational logic                     31.6 mW
-SRAM macros                             10.4 mW
-static IR drop, ``VDD``                 0.33% (4.0 mV)
-static IR drop, ``VSS``                 0.27% (3.2 mV)
+clock network                           29.2 mW
+registers                               28.5 mW
+combinational logic                     33.3 mW
+SRAM macros                             10.3 mW
+static IR drop, ``VDD``                 0.28% (3.38 mV)
+static IR drop, ``VSS``                 0.24% (2.9 mV)
 ======================================  ================
 
 

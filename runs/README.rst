@@ -2,8 +2,9 @@ Runs
 ====
 
 Each row is one run that decided something. Slack is setup at the slow corner in ``func`` with ideal
-clocks unless the row says otherwise. Overflow and DRC come from global and detailed routing. ``signoff.csv`` holds the main figures of r07 as ``signoff run --record`` wrote
-them, for the command's ``record`` check.
+clocks unless the row says otherwise. Overflow and DRC come from global and detailed routing, and
+from the kit's deck where the row says so. ``signoff.csv`` holds the main figures of r09 as
+``signoff run --record`` wrote them in its ``make signoff``, for the command's ``record`` check.
 
 .. list-table::
    :header-rows: 1
@@ -137,9 +138,9 @@ them, for the command's ``record`` check.
    * - `r09 <r09_release_run.rst>`_
      - 7929687 to 5aaf145, clean clone
      - ``make signoff``: global and detailed route, antennas, ECO, GDS, hand-off views, sign-off
-     - -0.776 (flow's extraction after the ECO; -0.665 on global routes)
-     - -162.6
-     - +0.049 (slow), +0.029 (fast), func, flow's extraction
+     - -1.151 (sign-off; the flow's extraction after the ECO read -0.776)
+     - -459.6
+     - +0.020 (sign-off, every mode and corner)
      - 0
-     - 0 router violations, 0 antenna nets
-     - see record
+     - 0 router violations, 0 antenna nets; kit deck clean, LVS clean
+     - 52.3% at stitching, 2850 x 1900 um die

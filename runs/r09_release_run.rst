@@ -2,12 +2,14 @@ Release run: keep-out for the global router only, a clean detailed route, antenn
 ======================================================================================================
 
 Run: ``make signoff THREADS=8`` in a clean clone of commit 7929687 with an empty build folder,
-started 2026-12-25 11:05 UTC. The run was resumed three times with ``make signoff`` in the same
-clone after a fix to a later stage (commits c797a2c and 1b10408 for the antenna stage, 2835a8a for
-the ECO stage, f5d59bd for ``SIGNOFF_FLAGS``); each resumption redid only the stages whose inputs
-had changed, since every stage is keyed to the content of its inputs. The last resumption ran
-``make signoff THREADS=8 SIGNOFF_FLAGS=--record``. Synthesis, floorplan, placement, stitching and
-the clock tree repeated r08 exactly (clock tree: setup -0.418 ns, hold +0.037 ns, as in r08).
+started 2026-12-25 11:05 UTC. Where a later stage failed, the fault was fixed in a commit, the clone
+pulled it, and ``make signoff`` was run again in the same clone; each time only the stages whose
+inputs' content had changed were redone. The fixes: the antenna stage's retry after DRT-1231
+(commits c797a2c and 1b10408), the ECO's extraction in a session of its own (2835a8a), antenna
+repair in the ECO (7e986e9), the ECO without electrical repair (cd7ec8c) and with setup repair by
+sizing alone (5aaf145), and ``SIGNOFF_FLAGS`` (f5d59bd). Synthesis, floorplan, placement,
+stitching and the clock tree ran once and repeated r08 exactly (clock tree: setup -0.418 ns, hold
++0.037 ns). The flow stages took from 11:05 to 15:29 UTC in all, failed attempts included.
 
 Global route
 ------------
@@ -181,3 +183,55 @@ the 0.15 ns aimed at.
    :width: 600
 
    Final layout of run r09.
+
+Hand-off views and the Liberty check
+------------------------------------
+
+In the first pass of ``make signoff`` the hand-off SDC writer stopped on the ``shift`` constraints,
+whose hold exception at the handshake D pins names inner pins, so ``make check-liberty`` failed:
+
+.. code-block:: text
+
+   Error: handoff_sdc.tcl, 81 written SDC names an inner object:     -to [list [get_pins {u_apb_regs/u_settings_source/u_ack_sync/stage1$_DFF_PN0_/D}]\
+
+The writer now keeps timing exceptions on inner pins as written and stops on any other command that
+names an inner object (commit d6c97c0). ``make check-liberty`` in the same build then passed:
+
+.. code-block:: text
+
+   slow: setup: 483 ports compared, largest difference -11.8 ps at lvl_valid
+         hold: 483 ports compared, largest difference -8.6 ps at pass_in_data[107]
+   PASS slow
+   fast: setup: 483 ports compared, largest difference -5.3 ps at pass_in_data[65]
+         hold: 483 ports compared, largest difference -6.5 ps at pass_out_data[22]
+   PASS fast
+
+Sign-off
+--------
+
+The sign-off run of that first pass was stopped by the kernel's out-of-memory killer 15 minutes in,
+because ``signoff run --release`` had been started beside it (two runs, each with KLayout DRC
+tiles, Magic and OpenSTA, over the machine's 47 GB). The release run went on alone and ended in
+1223 s:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1210 s       (ran 590 KLayout rules)
+   FAIL  lvs          11 of 12 items passed, 1181 s     (only: the r07 pending row, nothing fails under it)
+   FAIL  routing      6 of 11 items passed, 865 s       (only: five r07 pending rows)
+   FAIL  antenna      1 of 2 items passed, 146 s        (only: the r07 pending row)
+   FAIL  slack        41 of 54 items passed, 463 s      (setup/func/slow -1.1511 ns; twelve hold,
+                                                         removal and output-hold rows of r07 stale)
+   FAIL  electrical   9 of 22 items passed, 460 s       (slew 46 pins, capacitance 11 pins; three rows stale)
+   FAIL  clocks       14 of 16 items passed, 761 s      (clock-pin slew at typical, 224.23 ps, 8 pins)
+   PASS  ir           2 of 2 items passed, 1133 s       (VDD 0.28158 %, VSS 0.24175 %)
+   PASS  power        4 of 4 items passed, 659 s        (101.3 mW on the workload run)
+   FAIL  record       9 of 12 items passed, 0 s         (runs/signoff.csv still held r07's figures)
+   SIGNOFF FAIL greenshank_eq (not signed off): 23 passed; failed: routing, antenna, lvs, slack, clocks, electrical, record; not applicable: frozen, rebuilt, levels, faults
+
+The worst setup path runs from the sorter's ``child_largest[8]`` to the survivors'
+``bank_path[88]`` (1,104 of 19,991 endpoints miss, TNS -459.6 ns). Hold, removal and output hold
+pass in both modes at every corner (worst +0.020 ns), as do DRC, LVS, routing and antennas, so the
+pending rows of r07 for them were removed and the remaining failures written as rows with r09's
+figures (commit efcc6e7). ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` was then run once
+more in the same build (no stage redone), alone on the machine.

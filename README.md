@@ -7,45 +7,50 @@ survivors, and sends five max-log LLRs per symbol to the channel decoder. It als
 front end's 128-bit sample bus across the block in exactly two cycles. The block is hardened flat in
 IHP SG13G2 at 115 MHz with eight SRAM macros.
 
-![Routed layout of run r07](runs/routed_layout.png)
+![Final layout of run r09](runs/r09_routed_layout.png)
 
-The block is **not signed off**, and release 1.0 has not been cut. The RTL is frozen at e97ca78,
-and the flow runs from synthesis through placement, scan stitching with port buffers, the clock
-tree, global routing with repair, detailed routing, antenna repair, a timing ECO on the extracted
-routes and GDS, then the hand-off views. The last complete pass to GDS with every sign-off check is
-run r07. Run r08 rebuilt the clock tree and the global route on this flow (figures below); its
-detailed route was at 94 violations and falling when the session ended, so no layout of this flow
-has been signed off yet (`runs/r08_closure_pass.rst`). Every
-failing item of the last sign-off run is in `signoff/pending` with its figure.
+**Release 1.0** (commit named below) is the block as run r09 built it: one `make signoff` on a
+clean checkout, from synthesis to GDS, the hand-off views, the own checks and the sign-off run
+(`runs/r09_release_run.rst`). The block is **not signed off**: the sign-off command's verdict on
+r09 is not `SIGNOFF PASS`. Setup misses by 1.151 ns at the slow corner, eight clock pins behind one
+LLR-unit clock gate have a 224 ps slew at the typical corner (limit 150 ps), and 46 SRAM input pins
+are over the slew limit and 11 pins over the capacitance limit. Each is a row in `signoff/pending`
+with its figure. DRC (the kit's main deck), LVS, routing, antennas, hold in both modes at every
+corner, IR drop, power and every other check pass. The RTL is frozen at e97ca78.
 
 ## Targets and results
 
-Figures come from commit f6a53f6 (runs r06 and r07) unless the run column names r08, whose figures
-come from commit c91a76f. Records are in `runs/`.
+Figures come from run r09: its flow is that of commit d6c97c0 (the stages are unchanged since
+commit 5aaf145, the hand-off writer since d6c97c0), and later commits up to release 1.0 change only
+records, documents and pending text. Records are in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput, cycles per burst | at most 400 | 360 | bench `workload` |
-| bench runs | all pass | 16 of 16 on the RTL | `bench` at commit cefecbd |
-| coverage, lines and branches | 90% each | 100% and 100% | `coverage` at commit cefecbd |
-| mutants caught | 85% of 30, 70% of 20 control | 26 of 30 (86.7%), 19 of 20 (95%) | `mutants` at commit cefecbd |
-| synthesized cells | planned 110,000, at most 165,000 | 117,590 as the command counts them (108,110 logic cells without buffers) | `size` on the synthesized netlist |
-| setup at slow corner, placed with ideal clocks | within 5% of 8.695 ns (-0.43 ns) | -0.215 ns (TNS -11.9 ns) | r06, repeated in r08 |
-| setup at slow corner, after the clock tree | | -0.418 ns (TNS -133.4 ns) | r08 |
-| setup at slow corner, global routes after repair | | -0.677 ns (TNS -309.5 ns) | r08 |
-| setup at slow corner, routed and extracted | 0 | -1.349 ns (1,692 endpoints) | r07 (`slack`) |
-| hold, every corner and mode | 0 | -0.476 ns in `func`, -2.316 ns in `shift` | r07 (`slack`) |
-| clock skew, `clk`, slow / fast | about 0.15 ns aimed at | 0.431 / 0.329 ns after the tree (r07: 0.643 / 0.520 there, 0.483 / 0.213 routed) | r08 (clock report) |
-| global-route overflow | none | 0 gcells | r08 |
-| detailed-route violations | none | 94 at iteration 10, falling, not finished | r08 |
-| utilization (cells and macros over the core) | 52% at placement | 52.2% placed, 55.0% routed | r06, r07 |
-| die, 3:2 | at most 2850 x 1900 um | 2850 x 1900 um (5.415 mm2) | r07 (`goals`) |
-| scan chains | eight, by domain | 7 x 1382 or 1383 on `clk`, 1 x 75 on `pclk`; shift simulation passes | CI |
-| static IR drop | at most 3% per rail | 0.33% (4.0 mV) at 100.2 mW | r07 (`ir`, `power`) |
-| routing | no violation | 130 router violations (mostly Metal4 shorts at the macros) | r07 (`routing`) |
-| antennas | none | 15 nets | r07 (`antenna`) |
-| LVS | clean | 10 of 11 items; 2 shorts from the routing | r07 (`lvs`) |
-| DRC | clean | not judged: the kit deck has not yet run to its end on a layout of this block | r07 (`drc`) |
+| throughput, cycles per burst | at most 400 | 360 | r09 (`goals`, bench `workload`) |
+| bench runs | all pass | 16 of 16 on the RTL | r09 (`bench`) |
+| coverage, lines and branches | 90% each | 100% and 100% | r09 (`coverage`) |
+| mutants caught | 85% of 30, 70% of 20 control | 26 of 30 (86.7%), 19 of 20 (95%) | r09 (`mutants`) |
+| synthesized cells | planned 110,000, at most 165,000 | 117,590 as the command counts them (108,110 logic cells without buffers) | r09 (`size`) |
+| setup at slow corner, placed with ideal clocks | within 5% of 8.695 ns (-0.43 ns) | -0.215 ns (TNS -11.9 ns) | r06, repeated in r08 and r09 |
+| setup at slow corner, global routes after repair | | -0.665 ns (TNS -285.7 ns) | r09 (flow) |
+| setup at slow corner, routed, extracted | 0 | **-1.151 ns** (1,104 of 19,991 endpoints, TNS -459.6 ns); the flow's own nominal extraction read -0.776 ns | r09 (`slack`) |
+| hold, every corner and mode | 0 | met: +0.020 ns worst | r09 (`slack`) |
+| clock skew, `clk`, slow / fast | about 0.15 ns aimed at | 0.523 / 0.230 ns routed (0.431 / 0.329 after the tree) | r09 (clock report) |
+| clock-pin slew at typical | at most 150 ps | **224 ps** at 8 of 9,754 pins | r09 (`clocks`) |
+| slew and capacitance | the libraries' limits | **46 pins** over the slew limit (worst 1.151 ns against 0.595 at list macro `A_DIN[29]`), 11 over the capacitance limit | r09 (`electrical`) |
+| global-route overflow | none | 0 gcells | r09 |
+| routing | no violation | 0 (detailed route converged in 25 iterations) | r09 (`routing`) |
+| antennas | none | 0 nets | r09 (`antenna`) |
+| LVS | clean | 11 of 11 items pass | r09 (`lvs`) |
+| DRC | clean | the kit's main deck (590 rules) finds nothing | r09 (`drc`) |
+| utilization (cells and macros over the core) | 52% at placement | 52.3% at scan stitching | r09 (floorplan check) |
+| die, 3:2 | at most 2850 x 1900 um | 2850 x 1900 um (5.415 mm2) | r09 (`goals`) |
+| scan chains | eight, by domain | 7 x 1382 or 1383 on `clk`, 1 x 75 on `pclk`; shift simulation passes | r09 (own checks) |
+| static IR drop | at most 3% per rail | 0.28% (3.38 mV) `VDD`, 0.24% `VSS`, at 101.3 mW | r09 (`ir`, `power`) |
+| Liberty models against the block | within 20 ps | 11.8 ps worst (slow), 6.5 ps (fast) | r09 (`make check-liberty`) |
+
+DRC runs the kit's main rules, as a release of this size does (`extra_rules = false` in the
+sign-off configuration); the extra rules were not run on this layout.
 
 ## Closed and open
 
@@ -53,7 +58,7 @@ Closed:
 - Specification, interface, integration notes and design review in `doc/`.
 - Bit-exact reference model with its own tests, and the test vectors it writes (`model/`, `tests/cases/`).
 - RTL of every unit at full size, frozen at commit e97ca78. The bench passes on the RTL and on the
-  synthesized and final netlists of r07; coverage, mutants, equivalence, RTL match, structure and
+  synthesized and final netlists of r09; coverage, mutants, equivalence, RTL match, structure and
   crossings pass.
 - The interface's meeting requests and the reset cases each have a directed scenario or a check in
   the bench.
@@ -63,8 +68,10 @@ Closed:
 - The outline, 2850 x 1900 um, and the pin order, written once and read by the floorplan.
 - Eight scan chains stitched by location, port buffers on every data, reset and scan port, and a
   shift simulation through each chain.
+- A routed layout with no routing violation, antenna, DRC or LVS fault, hold met everywhere, and
+  the IR drop and power within their limits (r09).
 - Hand-off views (`make handoff`): GDS, LEF abstract, netlist, SPEF, Liberty models at the slow and
-  fast corners and the chip's SDC of each mode.
+  fast corners and the chip's SDC of each mode, built in r09.
 - Own checks that the sign-off command does not make: proofs (SBY) that every tree register holds in
   the cycle after a stall and that the pass-through delays by exactly two cycles, a four-state
   Icarus run in which no control output is unknown after reset, no shapes on TopMetal2, the IR
@@ -72,10 +79,13 @@ Closed:
   order file, and the Liberty models against the block's own port timing.
 
 Open (each failing sign-off item is in `signoff/pending`):
-- Setup and hold after routing. The clock tree's skew (0.43 ns at the slow corner) is above the
-  0.15 ns aimed at, because some clock gates serve registers spread over more than 1 mm.
-- A detailed route with no violation, antenna nets, LVS and DRC on a layout of this flow.
-- Release 1.0: it needs one `make signoff` from a clean checkout, which has not been run.
+- Setup at the slow corner, -1.151 ns: the sorter and the survivors sit 1.4 to 1.6 mm apart, and
+  the ECO reads the slow corner at nominal RC while sign-off reads max RC.
+- Slews and loads at the SRAM pins (list macro data, level macro address, LLR buffer `B_DOUT`).
+- The clock-pin slew behind one LLR-unit clock gate, and clock skew (0.52 ns) well above the 0.15 ns
+  aimed at, because some clock gates serve registers spread over more than 1 mm.
+- The sign-off verdict of the release run is therefore not `SIGNOFF PASS`; see
+  `runs/r09_release_run.rst` for both verdicts.
 
 ## Using the repository
 
@@ -91,14 +101,15 @@ on the stitched database, `make scan-sim`, `make formal` (the short proofs) and 
 flow and the checks on its database form one lane, and the model and function checks and the proofs
 and four-state run go in two lanes beside it. Each step writes its log to `build/ci/`. The run ends
 with a summary of every step and the last lines of each failed step's log, prints
-`N passed, M failed` and exits non-zero on any failure. A run on a clean clone of commit b24e30e took
-22.5 minutes on 15 cores, with the flow lane the longest.
+`N passed, M failed` and exits non-zero on any failure. A run on a clean clone of commit 2835a8a took
+22.3 minutes on 15 cores (9 passed, 0 failed), with the flow lane the longest.
 
 `make signoff` builds everything from the sources to GDS (stages `cts`, `groute`, `route`,
 `antenna`, `eco` and `finish` after `stitch`), then runs the own checks (floorplan and scan targets,
 pin order, scan shift, clock figures, TopMetal2, proofs, four-state run, and the Liberty models
 against the block, which builds the hand-off views), writes the IR sources from the final grid and runs
-`signoff run signoff/greenshank_eq.toml` in full. Each stage saves a database in `build/flow/`, and
+`signoff run signoff/greenshank_eq.toml` in full (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`
+from that run). Each stage saves a database in `build/flow/`, and
 a stage is redone when the content of its inputs changes. `THREADS` (default 8) is pinned in every
 stage so runs repeat exactly.
 
