@@ -235,3 +235,38 @@ pass in both modes at every corner (worst +0.020 ns), as do DRC, LVS, routing an
 pending rows of r07 for them were removed and the remaining failures written as rows with r09's
 figures (commit efcc6e7). ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` was then run once
 more in the same build (no stage redone), alone on the machine.
+
+The last ``make signoff`` (commit efcc6e7, 16:14 to 16:50 UTC, 2118 s, exit 0) redid no stage. Its
+own checks all passed (floorplan and scan targets, pin order, scan shift through every chain, clock
+report, TopMetal2, the five proofs, the four-state run, the Liberty models against the block), and
+its sign-off run wrote ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   OPEN  slack        (setup/func/slow_1p08V_125C -1.1511 ns, in signoff/pending)
+   OPEN  electrical   (slews and capacitance at the SRAM pins, in signoff/pending)
+   OPEN  clocks       14 of 16 items passed, 579 s
+   PASS  routing      6 of 6 items passed, 695 s
+   PASS  ir           2 of 2 items passed, 888 s
+   PASS  lvs          11 of 11 items passed, 992 s
+   PASS  drc          3 of 3 items passed, 1016 s
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   figures: bench_burst_cycles=360 synth_cells=1.1759e+05 die_area_um2=5.415e+06 core_area_um2=5.3563e+06 cell_area_um2=1.9645e+06 wire_length_um=7.6691e+06 power_mw=101.28 period_ns=8.695 setup_slack_ns=-1.1511 hold_slack_ns=0.020319 timed_endpoints=41332 exceptions=15 excepted_endpoints=111 max_delays_ns=28.695
+   SIGNOFF OPEN greenshank_eq (not signed off): 26 passed; open: slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+The verdict is ``SIGNOFF OPEN``: every failing item is on the pending list, and the block is not
+signed off. The release run (``signoff run --release``) gave ``SIGNOFF FAIL`` above, before the
+pending list and the record were renewed; it was not run again.
+
+What limits each open class, and what was tried:
+
+* Setup. r07 -1.349 ns; r08 rebuilt the clock tree (skew 0.643 to 0.431 ns after the tree) and
+  added repair on the global routes; two placements that would draw the sorter and survivors
+  together were tried and rejected (r08); r09 added the ECO on extracted routes (-0.836 to -0.776 ns
+  in the flow's nominal extraction). At sign-off -1.151 ns. The ECO reads the slow corner at
+  nominal RC while sign-off reads max RC; that is the next change.
+* Slews and loads at the SRAM pins. Repair after the tree and on the global routes (r08, r09) took
+  the slow-corner count from 139 to 46 pins; repair in the ECO made setup worse and was removed.
+* Clock-pin slew behind one LLR-unit clock gate: 274.8 ps (r07) to 224.2 ps (r09) at 8 pins, after
+  the repeater rule of r08; not analysed further.

@@ -9,10 +9,14 @@ IHP SG13G2 at 115 MHz with eight SRAM macros.
 
 ![Final layout of run r09](runs/r09_routed_layout.png)
 
-**Release 1.0** (commit named below) is the block as run r09 built it: one `make signoff` on a
-clean checkout, from synthesis to GDS, the hand-off views, the own checks and the sign-off run
-(`runs/r09_release_run.rst`). The block is **not signed off**: the sign-off command's verdict on
-r09 is not `SIGNOFF PASS`. Setup misses by 1.151 ns at the slow corner, eight clock pins behind one
+**Release 1.0** is the block as run r09 built it: `make signoff` on a clean checkout, from
+synthesis to GDS, the hand-off views, the own checks and the sign-off run, resumed in the same
+build after each fix to a later stage (`runs/r09_release_run.rst`). Its last `make signoff` ran
+from commit efcc6e7, whose flow, constraints, RTL, configuration and pending list release 1.0
+keeps; the release commit is the one that adds this README and the run's records to it (named in
+the closing lines of this file). The block is **not signed off**: the verdict of that run is
+`SIGNOFF OPEN` (every failing item on the pending list), and `signoff run --release` gave
+`SIGNOFF FAIL`. Setup misses by 1.151 ns at the slow corner, eight clock pins behind one
 LLR-unit clock gate have a 224 ps slew at the typical corner (limit 150 ps), and 46 SRAM input pins
 are over the slew limit and 11 pins over the capacitance limit. Each is a row in `signoff/pending`
 with its figure. DRC (the kit's main deck), LVS, routing, antennas, hold in both modes at every
