@@ -152,3 +152,10 @@ final database of that run.
 | `signoff/` | sign-off configuration, the specification's limits, pending items |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table and records |
+
+## Release
+
+Release 1.0 is commit b47ddef (tag `v1.0`): the flow, constraints, RTL, sign-off configuration and
+pending list of commit efcc6e7, from which the last `make signoff` of run r09 ran, with that run's
+records, this README and the documents updated to r09. The block is not signed off at 1.0; what
+is open is listed above and in `signoff/pending`.
