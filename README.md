@@ -17,8 +17,8 @@ keeps; the release commit is the one that adds this README and the run's records
 the closing lines of this file). The block is **not signed off**: the verdict of that run is
 `SIGNOFF OPEN` (every failing item on the pending list), and `signoff run --release` gave
 `SIGNOFF FAIL`. Setup misses by 1.151 ns at the slow corner, eight clock pins behind one
-LLR-unit clock gate have a 224 ps slew at the typical corner (limit 150 ps), and 46 SRAM input pins
-are over the slew limit and 11 pins over the capacitance limit. Each is a row in `signoff/pending`
+LLR-unit clock gate have a 224 ps slew at the typical corner (limit 150 ps), and 46 pins are over
+the slew limit (38 of them SRAM inputs) and 11 over the capacitance limit. Each is a row in `signoff/pending`
 with its figure. DRC (the kit's main deck), LVS, routing, antennas, hold in both modes at every
 corner, IR drop, power and every other check pass. The RTL is frozen at e97ca78.
 
@@ -158,4 +158,6 @@ final database of that run.
 Release 1.0 is commit b47ddef (tag `v1.0`): the flow, constraints, RTL, sign-off configuration and
 pending list of commit efcc6e7, from which the last `make signoff` of run r09 ran, with that run's
 records, this README and the documents updated to r09. The block is not signed off at 1.0; what
-is open is listed above and in `signoff/pending`.
+is open is listed above and in `signoff/pending`. A later commit corrects the wording of the
+electrical slew row in `signoff/pending` and of this README's summary of it (38 of the 46 pins are
+SRAM inputs, not all); the pending items themselves are unchanged.
