@@ -71,6 +71,8 @@ proc strongest_variant {master} {
 set electrical_report $build_dir/reports/8_2_eco_electrical_sizing.rpt
 report_check_types -max_slew -max_capacitance -violators > $electrical_report
 set sized {}
+set buffered 0
+set micron [[ord::get_db_block] getDbUnitsPerMicron]
 foreach line [split [read [open $electrical_report]] \n] {
   if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} continue
   # the hierarchy part of a name is matched with its brackets escaped, the pin part as reported
@@ -85,14 +87,27 @@ foreach line [split [read [open $electrical_report]] \n] {
   foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
     set cell [get_cells -of_objects $driver]
     set name [get_full_name $cell]
-    set stronger [strongest_variant [get_property $cell ref_name]]
-    if {$stronger ne "" && $name ni $sized} {
+    set master [get_property $cell ref_name]
+    set stronger [strongest_variant $master]
+    if {$name in $sized} continue
+    if {$stronger ne ""} {
       replace_cell $cell $stronger
       lappend sized $name
+    } elseif {[string match sg13g2_dlygate* $master]} {
+      # A hold delay cell has no stronger variant (sg13g2_dlygate4sd3_1 allows 0.3 pF). In the strap
+      # experiment three of them drove list-macro inputs round list macro C1 with up to 337.5 fF
+      # at sign-off. A buffer beside the delay cell takes over the long net, and the delay cell
+      # keeps its delay into a short one.
+      set location [[[ord::get_db_block] findInst $name] getLocation]
+      insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects $driver] \
+        -location [list [expr {[lindex $location 0] / $micron}] [expr {[lindex $location 1] / $micron}]] \
+        -buffer_name eco_load_buffer -net_name eco_load_net
+      lappend sized $name
+      incr buffered
     }
   }
 }
-puts "ECO: [llength $sized] drivers sized up for slew and load"
+puts "ECO: [llength $sized] drivers sized up or buffered for slew and load ($buffered delay cells buffered)"
 
 # No buffering for slews here: the nets that a new buffer makes have no extracted parasitics, so the
 # repair saw them without wire. In the first full ECO of r09 it put an sg13g2_buf_1 on a lane's
