@@ -98,7 +98,7 @@ foreach line [split [read [open $electrical_report]] \n] {
       # experiment three of them drove list-macro inputs round list macro C1 with up to 337.5 fF
       # at sign-off. A buffer beside the delay cell takes over the long net, and the delay cell
       # keeps its delay into a short one.
-      set location [[[ord::get_db_block] findInst $name] getLocation]
+      set location [[sta::sta_to_db_inst $cell] getLocation]
       insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects $driver] \
         -location [list [expr {[lindex $location 0] / $micron}] [expr {[lindex $location 1] / $micron}]] \
         -buffer_name eco_load_buffer -net_name eco_load_net
