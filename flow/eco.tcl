@@ -109,6 +109,34 @@ foreach line [split [read [open $electrical_report]] \n] {
 }
 puts "ECO: [llength $sized] drivers sized up or buffered for slew and load ($buffered delay cells buffered)"
 
+# Weak drivers of long nets on failing setup paths. A cell with no stronger variant cannot be sized
+# up by the repair, and the repair here does not buffer. In r11 the worst paths (lane 5's E3
+# registers to the sorter's S1 registers) each had one sg13g2_nand4_1 or sg13g2_nand3_1 in lane 5
+# driving the wire to the sorter with a slew of 0.9 to 1.05 ns, 0.77 to 0.91 ns of the path. A
+# buffer beside such a driver takes over the long net.
+set weak_drivers 0
+foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 5000 \
+    -endpoint_path_count 1 -slack_max 0] {
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] <= 0.6} continue
+    set cell [get_cells -of_objects $pin]
+    set name [get_full_name $cell]
+    set master [get_property $cell ref_name]
+    if {$name in $sized || [strongest_variant $master] ne "" || ![string match sg13g2_* $master]} continue
+    set db_net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if {[$db_net isDoNotTouch] || [$db_net getSigType] eq "CLOCK"} continue
+    set location [[sta::sta_to_db_inst $cell] getLocation]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects $pin] \
+      -location [list [expr {[lindex $location 0] / $micron}] [expr {[lindex $location 1] / $micron}]] \
+      -buffer_name eco_setup_buffer -net_name eco_setup_net
+    lappend sized $name
+    incr weak_drivers
+    puts "ECO: buffered $name ($master), slew [format %.3f [get_property $pin slew_max]] ns"
+  }
+}
+puts "ECO: $weak_drivers weak drivers on failing setup paths buffered"
+
 # No buffering for slews here: the nets that a new buffer makes have no extracted parasitics, so the
 # repair saw them without wire. In the first full ECO of r09 it put an sg13g2_buf_1 on a lane's
 # broadcast net for fanout, which then drove 0.267 pF routed with a 1.68 ns slew, and setup went from

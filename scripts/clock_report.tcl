@@ -13,12 +13,22 @@ proc fail {message} {
   lappend failures $message
 }
 
-# Parasitics of the furthest routing the database holds
+# Parasitics of the furthest routing the database holds. A routed database is extracted as the ECO
+# extracts it: the kit's OpenRCX rules in a session of its own (flow/extract_spef.tcl), max RC at the
+# slow corner and min RC at the fast one. Extracted here with the platform's rcx_patterns.rules,
+# r11's final database read setup +0.488 ns and at most 64 ps of clock-pin slew at the slow corner;
+# extracted as the ECO does, the same database reads -1.460 ns (the ECO's own figure) and 193 ps.
 set block [ord::get_db_block]
 set clock_wire [[$block findNet clk] getWire]
 if {$clock_wire ne "NULL"} {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  set parasitics "extracted"
+  set ::env(EXTRACT_DB) $build_dir/$stage.odb
+  set ::env(EXTRACT_SPEF) $build_dir/clock_report_$stage
+  exec openroad -exit -no_init -no_splash -threads $::env(THREADS) \
+    $project_root/flow/extract_spef.tcl > $build_dir/logs/clock_report_${stage}_extract.log 2>@1
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/clock_report_${stage}_$corner.spef
+  }
+  set parasitics "extracted with the kit's rules, max RC at slow and min RC at fast"
 } elseif {[grt::have_routes]} {
   estimate_parasitics -global_routing
   set parasitics "global routes"
