@@ -68,35 +68,11 @@ proc strongest_variant {master} {
   }
   return $best
 }
-# A driver is sized up to the strongest cell of its function; a hold delay cell, which has no
-# stronger variant (sg13g2_dlygate4sd3_1 allows 0.3 pF), gets a buffer beside it that takes over the
-# long net, and keeps its delay into a short one. In the strap experiment three such delay cells
-# drove list-macro inputs round list macro C1 with up to 337.5 fF at sign-off.
+set electrical_report $build_dir/reports/8_2_eco_electrical_sizing.rpt
+report_check_types -max_slew -max_capacitance -violators > $electrical_report
 set sized {}
 set buffered 0
 set micron [[ord::get_db_block] getDbUnitsPerMicron]
-proc size_or_buffer_driver {driver} {
-  global sized buffered micron
-  set cell [get_cells -of_objects $driver]
-  set name [get_full_name $cell]
-  set master [get_property $cell ref_name]
-  set stronger [strongest_variant $master]
-  if {$name in $sized} return
-  if {$stronger ne ""} {
-    replace_cell $cell $stronger
-    lappend sized $name
-  } elseif {[string match sg13g2_dlygate* $master]} {
-    set location [[sta::sta_to_db_inst $cell] getLocation]
-    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects $driver] \
-      -location [list [expr {[lindex $location 0] / $micron}] [expr {[lindex $location 1] / $micron}]] \
-      -buffer_name eco_load_buffer -net_name eco_load_net
-    lappend sized $name
-    incr buffered
-  }
-}
-
-set electrical_report $build_dir/reports/8_2_eco_electrical_sizing.rpt
-report_check_types -max_slew -max_capacitance -violators > $electrical_report
 foreach line [split [read [open $electrical_report]] \n] {
   if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} continue
   # the hierarchy part of a name is matched with its brackets escaped, the pin part as reported
@@ -109,69 +85,29 @@ foreach line [split [read [open $electrical_report]] \n] {
     error "violator $pin_name not found"
   }
   foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-    size_or_buffer_driver $driver
-  }
-}
-set violators_sized [llength $sized]
-
-# Loads with a 10% margin. After r11's ECO, sign-off read u_tree/place42232/X (sg13g2_buf_1) at
-# 300.04 fF against its 300 fF limit; the ECO's extraction before its repair had read that net
-# within the limit, and the nets that the ECO routes again come out slightly different. So every
-# standard-cell driver whose load at the slow corner is over 90% of its Liberty limit is treated as
-# a violator. The limits come from the slow corner's Liberty file (per cell, the least of its output
-# pins' max_capacitance, else the library's default_max_capacitance).
-proc liberty_load_limits {file} {
-  set limits [dict create]
-  set default ""
-  set cell ""
-  set channel [open $file]
-  while {[gets $channel line] >= 0} {
-    if {[regexp {^\s*default_max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value]} {
-      set default $value
-    } elseif {[regexp {^\s*cell\s*\(\s*"?(\w+)"?\s*\)} $line -> cell]} {
-      dict set limits $cell ""
-    } elseif {$cell ne "" && [regexp {^\s*max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value]} {
-      set known [dict get $limits $cell]
-      dict set limits $cell [expr {$known eq "" ? $value : min($known, $value)}]
-    }
-  }
-  close $channel
-  if {$default eq "" || [dict size $limits] == 0} {
-    error "no load limits read from $file"
-  }
-  dict for {cell limit} $limits {
-    if {$limit eq ""} {
-      dict set limits $cell $default
-    }
-  }
-  return $limits
-}
-set load_limits [liberty_load_limits $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
-set slow_scene [sta::find_scene slow]
-set margin_drivers 0
-foreach inst [[ord::get_db_block] getInsts] {
-  set master [[$inst getMaster] getName]
-  if {![dict exists $load_limits $master]} continue
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-    if {[[$iterm getNet] getSigType] eq "CLOCK"} continue
-    set driver [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
-    if {$driver eq ""} {
-      error "driver pin [$inst getName]/[[$iterm getMTerm] getName] not found in the timer"
-    }
-    set load [expr {[[get_nets -of_objects $driver] capacitance $slow_scene max] * 1e12}]
-    if {$load > 0.9 * [dict get $load_limits $master]} {
-      set before_count [llength $sized]
-      size_or_buffer_driver $driver
-      if {[llength $sized] > $before_count} {
-        incr margin_drivers
-        puts [format "ECO: %s (%s) at %.1f fF, over 90%% of %.0f fF" [$inst getName] $master \
-          [expr {$load * 1000}] [expr {[dict get $load_limits $master] * 1000}]]
-      }
+    set cell [get_cells -of_objects $driver]
+    set name [get_full_name $cell]
+    set master [get_property $cell ref_name]
+    set stronger [strongest_variant $master]
+    if {$name in $sized} continue
+    if {$stronger ne ""} {
+      replace_cell $cell $stronger
+      lappend sized $name
+    } elseif {[string match sg13g2_dlygate* $master]} {
+      # A hold delay cell has no stronger variant (sg13g2_dlygate4sd3_1 allows 0.3 pF). In the strap
+      # experiment three of them drove list-macro inputs round list macro C1 with up to 337.5 fF
+      # at sign-off. A buffer beside the delay cell takes over the long net, and the delay cell
+      # keeps its delay into a short one.
+      set location [[sta::sta_to_db_inst $cell] getLocation]
+      insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects $driver] \
+        -location [list [expr {[lindex $location 0] / $micron}] [expr {[lindex $location 1] / $micron}]] \
+        -buffer_name eco_load_buffer -net_name eco_load_net
+      lappend sized $name
+      incr buffered
     }
   }
 }
-puts "ECO: $violators_sized violators' drivers and $margin_drivers drivers within 10% of their load limit sized up or buffered"
+puts "ECO: [llength $sized] drivers sized up or buffered for slew and load ($buffered delay cells buffered)"
 
 # Weak drivers of long nets on failing setup paths. A cell with no stronger variant cannot be sized
 # up by the repair, and the repair here does not buffer. In r11 the worst paths (lane 5's E3
