@@ -3,7 +3,7 @@ Runs
 
 Each row is one run that decided something. Slack is setup at the slow corner in ``func`` with ideal
 clocks unless the row says otherwise. Overflow and DRC come from global and detailed routing, and
-from the kit's deck where the row says so. ``signoff.csv`` holds the main figures of r09 as
+from the kit's deck where the row says so. ``signoff.csv`` holds the main figures of r12 as
 ``signoff run --record`` wrote them in its ``make signoff``, for the command's ``record`` check.
 
 .. list-table::
@@ -171,3 +171,30 @@ from the kit's deck where the row says so. ``signoff.csv`` holds the main figure
      - 0
      - 0 router violations in 32 iterations
      - see record
+   * - `r11 <r11_full_run_current_flow.rst>`_
+     - a6cd24e and 183982e, strap experiment's stages to stitching
+     - ``make signoff``: clock tree to GDS, own checks, sign-off
+     - -1.460 (sign-off)
+     - -170.3
+     - +0.026 (sign-off, every mode and corner)
+     - 0
+     - 0 router violations in 9 iterations, 0 antenna nets; kit deck clean, LVS clean
+     - 52.3% at stitching; sign-off FAIL: stale pending rows, 1 pin at 300.04 fF
+   * - `r12 <r12_eco_weak_drivers.rst>`_
+     - d44bfb0, r11's stages to antennas
+     - ``make signoff``: ECO to GDS, own checks, sign-off
+     - -1.499 (sign-off)
+     - -134.5
+     - +0.030 (sign-off, every mode and corner)
+     - 0
+     - 0 router violations, 0 antenna nets; kit deck clean, LVS clean
+     - no slew or load miss; 1 clock pin at 154.94 ps; sign-off FAIL only on stale pending rows
+   * - `r13 <r13_eco_load_margin.rst>`_
+     - 9d25d45, r11's stages to antennas
+     - ECO and GDS, stopped in the own checks
+     - -1.499 (ECO's extraction)
+     - not read
+     - -0.647 (ECO's extraction, list writer), failed
+     - 0
+     - 0 router violations, 0 antenna nets
+     - change taken out (b468ff3)

@@ -7,7 +7,7 @@ survivors, and sends five max-log LLRs per symbol to the channel decoder. It als
 front end's 128-bit sample bus across the block in exactly two cycles. The block is hardened flat in
 IHP SG13G2 at 115 MHz with eight SRAM macros.
 
-![Final layout of run r09](runs/r09_routed_layout.png)
+![Final layout of run r12](runs/r12_routed_layout.png)
 
 **Release 1.0** is the block as run r09 built it: `make signoff` on a clean checkout, from
 synthesis to GDS, the hand-off views, the own checks and the sign-off run, resumed in the same
@@ -24,51 +24,53 @@ The RTL is frozen at e97ca78.
 
 **Since release 1.0** the flow times the slow corner at max RC and the fast corner at min RC as
 sign-off does, delays the survivor banks' clocks by about 0.95 ns (their input paths were 642 of
-the 1,104 failing endpoints, their output paths had 5.9 ns to spare), buffers clock nets into the
-list-macro channel, sizes up in the ECO the drivers of nets over a slew or load limit, and keeps
-the list macros' grid straps clear of their pin edges. Run r10 took these changes through the
-global route and stopped twice in detailed routing, on Metal5 shorts against the SRAM grid's
-straps at the pin edges of the list macros. With those straps moved 9 um clear of both edges
-(commit 98e9545), an experiment build routed to zero violations and went through the ECO. The
-sign-off command's timing, clock and electrical checks on its layout read setup -1.054 ns (470
-endpoints, TNS -137.1 ns, now all in the tree loop), clock-pin slew 214 ps at 7 pins, and 1 pin
-over the slew limit and 3 over the capacitance limit, with hold met
-(`runs/r10_sign_off_rc_and_bank_skew.rst`; the other checks were not run on it). **No layout of
-the current flow has been signed off**, so `make signoff` on the current commit has not been run to
-its end, and every figure below is still r09's. What r10 found is in the pending rows.
+r09's 1,104 failing endpoints), buffers clock nets into the list-macro channel, keeps the list
+macros' grid straps clear of their pin edges, and in the ECO sizes up or buffers the drivers of nets
+over a slew or load limit and buffers weak drivers of long nets on failing setup paths. The flow of
+commit d44bfb0 (the current flow: later commits change records, documents, the pending list, and
+take out the change tried in r13) went through `make signoff` as run r12, from its ECO on, in a
+build whose stages up to the antennas came from run r11, whose inputs for them are the same
+(`runs/r11_full_run_current_flow.rst`, `runs/r12_eco_weak_drivers.rst`). **The block is still not
+signed off.** r12's verdict was `SIGNOFF FAIL` only because the pending list then still held r09's
+electrical rows, which nothing fails under any more. With the pending list renewed from r12, the
+sign-off command's electrical, slack, clocks and design checks on r12's build read electrical
+passing and slack and clocks open (the other checks, all passing in r12, were not run again). The
+open items are setup at the slow corner, -1.499 ns (419 endpoints, TNS -134.5 ns, all in the tree
+loop), and one clock pin at 154.94 ps against 150 ps at the typical corner. No pin is over a slew
+or load limit; DRC, LVS, routing, antennas, hold (+0.030 ns), IR drop and power pass.
 
 ## Targets and results
 
-Figures come from run r09: its flow is that of commit d6c97c0 (the stages are unchanged since
-commit 5aaf145, the hand-off writer since d6c97c0), and later commits up to release 1.0 change only
-records, documents and pending text. The flow stages from the clock tree on have changed since
-(commits d32418f to 98e9545), and no run of the changed flow has reached these figures. Records are
-in `runs/`.
+Figures come from run r12 (`make signoff` from the ECO on, flow of commit d44bfb0, which is the
+current flow), unless the row names another run. Stages before the ECO were built in run r11 of
+the same inputs; the stages before the clock tree come from the strap experiment of r10, whose
+inputs equal the current ones. Records are in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput, cycles per burst | at most 400 | 360 | r09 (`goals`, bench `workload`) |
-| bench runs | all pass | 16 of 16 on the RTL | r09 (`bench`) |
-| coverage, lines and branches | 90% each | 100% and 100% | r09 (`coverage`) |
-| mutants caught | 85% of 30, 70% of 20 control | 26 of 30 (86.7%), 19 of 20 (95%) | r09 (`mutants`) |
-| synthesized cells | planned 110,000, at most 165,000 | 117,590 as the command counts them (108,110 logic cells without buffers) | r09 (`size`) |
+| throughput, cycles per burst | at most 400 | 360 | r12 (`goals`, bench `workload`) |
+| bench runs | all pass | 16 of 16 on the RTL | r12 (`bench`) |
+| coverage, lines and branches | 90% each | 100% and 100% | r12 (`coverage`) |
+| mutants caught | 85% of 30, 70% of 20 control | 26 of 30 (86.7%), 19 of 20 (95%) | r12 (`mutants`) |
+| synthesized cells | planned 110,000, at most 165,000 | 117,591 as the command counts them (108,110 logic cells without buffers) | r12 (`size`) |
 | setup at slow corner, placed with ideal clocks | within 5% of 8.695 ns (-0.43 ns) | -0.215 ns (TNS -11.9 ns) | r06, repeated in r08 and r09 |
-| setup at slow corner, global routes after repair | | -0.665 ns (TNS -285.7 ns) | r09 (flow) |
-| setup at slow corner, routed, extracted | 0 | **-1.151 ns** (1,104 of 19,991 endpoints, TNS -459.6 ns); the flow's own nominal extraction read -0.776 ns | r09 (`slack`) |
-| hold, every corner and mode | 0 | met: +0.020 ns worst | r09 (`slack`) |
-| clock skew, `clk`, slow / fast | about 0.15 ns aimed at | 0.523 / 0.230 ns routed (0.431 / 0.329 after the tree) | r09 (clock report) |
-| clock-pin slew at typical | at most 150 ps | **224 ps** at 8 of 9,754 pins | r09 (`clocks`) |
-| slew and capacitance | the libraries' limits | **46 pins** over the slew limit (worst 1.151 ns against 0.595 at list macro `A_DIN[29]`), 11 over the capacitance limit | r09 (`electrical`) |
-| global-route overflow | none | 0 gcells | r09 |
-| routing | no violation | 0 (detailed route converged in 25 iterations) | r09 (`routing`) |
-| antennas | none | 0 nets | r09 (`antenna`) |
-| LVS | clean | 11 of 11 items pass | r09 (`lvs`) |
-| DRC | clean | the kit's main deck (590 rules) finds nothing | r09 (`drc`) |
-| utilization (cells and macros over the core) | 52% at placement | 52.3% at scan stitching | r09 (floorplan check) |
-| die, 3:2 | at most 2850 x 1900 um | 2850 x 1900 um (5.415 mm2) | r09 (`goals`) |
-| scan chains | eight, by domain | 7 x 1382 or 1383 on `clk`, 1 x 75 on `pclk`; shift simulation passes | r09 (own checks) |
-| static IR drop | at most 3% per rail | 0.28% (3.38 mV) `VDD`, 0.24% `VSS`, at 101.3 mW | r09 (`ir`, `power`) |
-| Liberty models against the block | within 20 ps | 11.8 ps worst (slow), 6.5 ps (fast) | r09 (`make check-liberty`) |
+| setup at slow corner, after the tree (max RC) | | -0.860 ns (TNS -318.3 ns) | r11 (flow) |
+| setup at slow corner, global routes after repair (max RC) | | -1.323 ns (TNS -692.4 ns) | r11 (flow) |
+| setup at slow corner, routed, extracted | 0 | **-1.499 ns** (419 of 19,991 endpoints, TNS -134.5 ns); the ECO's own extraction read the same | r12 (`slack`) |
+| hold, every corner and mode | 0 | met: +0.030 ns worst | r12 (`slack`) |
+| clock insertion and skew, `clk` registers, slow / fast | skew about 0.15 ns aimed at | mean 3.384 / 1.523 ns, spread 2.237 / 0.873 ns (the survivor banks' 0.95 ns delay is part of it by design; the list writer's registers come latest) | r12 (clock report and `clocks`) |
+| clock-pin slew at typical | at most 150 ps | **154.94 ps** at 1 of 9,754 pins | r12 (`clocks`) |
+| slew and capacitance | the libraries' limits | no pin over either limit, at any corner in either mode | r12 (`electrical`) |
+| global-route overflow | none | 0 gcells | r11 |
+| routing | no violation | 0 (detailed route converged in 9 iterations; the ECO's route 0) | r11, r12 (`routing`) |
+| antennas | none | 0 nets | r12 (`antenna`) |
+| LVS | clean | 11 of 11 items pass | r12 (`lvs`) |
+| DRC | clean | the kit's main deck finds nothing | r12 (`drc`) |
+| utilization (cells and macros over the core) | 52% at placement | 52.3% at scan stitching | r12 (floorplan check) |
+| die, 3:2 | at most 2850 x 1900 um | 2850 x 1900 um (5.415 mm2) | r12 (`goals`) |
+| scan chains | eight, by domain | 7 x 1382 or 1383 on `clk`, 1 x 75 on `pclk`; shift simulation passes | r12 (own checks) |
+| static IR drop | at most 3% per rail | 0.28% (3.37 mV) `VDD`, 0.28% (3.3 mV) `VSS`, at 102.05 mW | r12 (`ir`, `power`) |
+| Liberty models against the block | within 20 ps | 11.2 ps worst (slow), 5.8 ps (fast) | r12 (`make check-liberty`) |
 
 DRC runs the kit's main rules, as a release of this size does (`extra_rules = false` in the
 sign-off configuration); the extra rules were not run on this layout.
@@ -79,7 +81,7 @@ Closed:
 - Specification, interface, integration notes and design review in `doc/`.
 - Bit-exact reference model with its own tests, and the test vectors it writes (`model/`, `tests/cases/`).
 - RTL of every unit at full size, frozen at commit e97ca78. The bench passes on the RTL and on the
-  synthesized and final netlists of r09; coverage, mutants, equivalence, RTL match, structure and
+  synthesized and final netlists of r12; coverage, mutants, equivalence, RTL match, structure and
   crossings pass.
 - The interface's meeting requests and the reset cases each have a directed scenario or a check in
   the bench.
@@ -89,33 +91,35 @@ Closed:
 - The outline, 2850 x 1900 um, and the pin order, written once and read by the floorplan.
 - Eight scan chains stitched by location, port buffers on every data, reset and scan port, and a
   shift simulation through each chain.
-- A routed layout with no routing violation, antenna, DRC or LVS fault, hold met everywhere, and
-  the IR drop and power within their limits (r09).
+- A routed layout with no routing violation, antenna, DRC or LVS fault, hold met everywhere, no
+  pin over a slew or load limit, and the IR drop and power within their limits (r12).
 - Hand-off views (`make handoff`): GDS, LEF abstract, netlist, SPEF, Liberty models at the slow and
-  fast corners and the chip's SDC of each mode, built in r09.
+  fast corners and the chip's SDC of each mode, built in r09 and again in r12.
 - Own checks that the sign-off command does not make: proofs (SBY) that every tree register holds in
   the cycle after a stall and that the pass-through delays by exactly two cycles, a four-state
   Icarus run in which no control output is unknown after reset, no shapes on TopMetal2, the IR
   sources at the chip's TopMetal2 crossings, the clock figures, the layout's pins against the pin
   order file, and the Liberty models against the block's own port timing.
 
-Open (each failing sign-off item is in `signoff/pending`):
-- Setup at the slow corner, -1.151 ns (r09). The survivor banks' share of it has a clock delay in
-  the current flow, with no sign-off figure yet. The rest is the tree loop (lanes, sorter, survivor
-  history), whose five stages together miss by about 2.7 ns, so no clock schedule meets them; the
-  loop needs shorter wires between its units or fewer logic levels. Two placements judged after the
-  tree in r10 (stronger timing weights, density 0.85) were both worse.
-- Slews and loads at the SRAM pins, from drivers that sit beyond a list macro from its pins. The
-  ECO's driver sizing cleared every slew miss on r09's routed database at nominal RC; it has not
-  run on a layout of the current flow.
-- The clock-pin slew of eight registers in the list-macro channel, and clock skew (0.52 ns) well
-  above the 0.15 ns aimed at. The channel repeaters of r10 lost their register pins (STA-0363,
-  fixed in commit 680267d, not yet run through a full stage).
-- A complete run of the current flow: r10 ended with Metal5 shorts on the list macros' grid straps
-  at their pin edges; with the straps moved, an experiment build of the flow before commit 680267d
-  routed clean, and no run has gone past that to sign-off.
-- The sign-off verdict of the release run is therefore not `SIGNOFF PASS`; see
-  `runs/r09_release_run.rst` for both verdicts.
+Open (each failing sign-off item is in `signoff/pending` with its figure, its attempts and what
+limits it):
+- Setup at the slow corner, -1.499 ns (r12). Every failing endpoint is in the tree loop (lanes,
+  sorter, survivor history), whose five stages together missed by about 2.7 ns in r09, so no clock
+  schedule meets them. The survivor banks' share of r09's misses is gone (their clock delay), and
+  the long nets in the worst paths are buffered (r12). What is left on the worst path is 9.27 ns of
+  logic from a lane's E3 register through the sorter's comparison chain: the loop needs fewer logic
+  levels (an RTL change, frozen at e97ca78) or shorter wires between its units. Two other placements
+  in r08 and two in r10 were worse than the flow's.
+- One clock pin at 154.94 ps at the typical corner (limit 150 ps): a lane 5 register that the tree
+  builder hung on a branch net of lane 5's broadcast clock instead of a leaf. The eight list-channel
+  pins of r09 are within the limit since the channel repeaters (r11). Moving the sink needs a change
+  in the clock-tree stage and a run from there.
+- Clock skew on `clk` (2.237 ns register spread at the slow corner, most of it by design: the banks'
+  delay and the list writer's late registers) is far from the 0.15 ns aimed at; no sign-off limit
+  applies to it, and it is not an item in `signoff/pending`.
+- `make signoff` has not been run from an empty build folder on the current flow: r12 began at the
+  ECO in a build whose earlier stages came from r11 and the r10 strap experiment, each with inputs
+  equal to the current ones.
 
 ## Using the repository
 
