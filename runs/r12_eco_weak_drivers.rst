@@ -96,4 +96,8 @@ What failed or went unchecked
 * Setup at the slow corner still fails; the worst slack is 0.04 ns worse than r11's. Two ECO runs
   from the same database differ by that much in sizing and routing, so this one comparison does
   not show whether the buffers cost anything on the worst path.
-* The clock pin over 150 ps at the typical corner is unchanged from r11 (the tree is r11's).
+* The clock pin over 150 ps at the typical corner is unchanged from r11 (the tree is r11's). In
+  the final DEF the register sits at (447.8, 1606.5) um on the branch net ``clknet_4_11_0`` of lane
+  5's broadcast clock, whose driver ``clkbuf_4_11_0`` stands at (491.0, 1353.2) um: 296 um apart,
+  just inside the clock-tree stage's rule that gives a repeater to clock pins over 300 um from
+  their buffer. A tighter rule needs a run from the clock tree on; it was not tried.

@@ -58,7 +58,7 @@ inputs equal the current ones. Records are in `runs/`.
 | setup at slow corner, global routes after repair (max RC) | | -1.323 ns (TNS -692.4 ns) | r11 (flow) |
 | setup at slow corner, routed, extracted | 0 | **-1.499 ns** (419 of 19,991 endpoints, TNS -134.5 ns); the ECO's own extraction read the same | r12 (`slack`) |
 | hold, every corner and mode | 0 | met: +0.030 ns worst | r12 (`slack`) |
-| clock insertion and skew, `clk` registers, slow / fast | skew about 0.15 ns aimed at | mean 3.384 / 1.523 ns, spread 2.237 / 0.873 ns (the survivor banks' 0.95 ns delay is part of it by design; the list writer's registers come latest) | r12 (clock report and `clocks`) |
+| clock insertion and skew, `clk` registers, slow / fast | skew about 0.15 ns aimed at | mean 3.384 / 1.523 ns, spread 2.237 / 0.873 ns (the survivor banks' 0.95 ns delay is part of it by design) | r12 (clock report and `clocks`) |
 | clock-pin slew at typical | at most 150 ps | **154.94 ps** at 1 of 9,754 pins | r12 (`clocks`) |
 | slew and capacitance | the libraries' limits | no pin over either limit, at any corner in either mode | r12 (`electrical`) |
 | global-route overflow | none | 0 gcells | r11 |
@@ -111,12 +111,15 @@ limits it):
   levels (an RTL change, frozen at e97ca78) or shorter wires between its units. Two other placements
   in r08 and two in r10 were worse than the flow's.
 - One clock pin at 154.94 ps at the typical corner (limit 150 ps): a lane 5 register that the tree
-  builder hung on a branch net of lane 5's broadcast clock instead of a leaf. The eight list-channel
-  pins of r09 are within the limit since the channel repeaters (r11). Moving the sink needs a change
-  in the clock-tree stage and a run from there.
-- Clock skew on `clk` (2.237 ns register spread at the slow corner, most of it by design: the banks'
-  delay and the list writer's late registers) is far from the 0.15 ns aimed at; no sign-off limit
-  applies to it, and it is not an item in `signoff/pending`.
+  builder hung on a branch net of lane 5's broadcast clock instead of a leaf, 296 um from that net's
+  driver, just inside the clock-tree stage's rule that gives a repeater to clock pins over 300 um
+  from their buffer. The eight list-channel pins of r09 are within the limit since the channel
+  repeaters (r11). A tighter rule changes the clock-tree stage and needs a run from there.
+- Clock skew on `clk` (2.237 ns register spread at the slow corner) is far from the 0.15 ns aimed
+  at. Part of it is by design (the survivor banks' 0.95 ns delay); the list writer's registers are
+  clocked 2.3 ns after the list path's hold registers that feed them (r13 record); the cause
+  is not found. No sign-off limit applies to the spread itself (the port-path check passes,
+  0.201 ns), so it is not an item in `signoff/pending`.
 - `make signoff` has not been run from an empty build folder on the current flow: r12 began at the
   ECO in a build whose earlier stages came from r11 and the r10 strap experiment, each with inputs
   equal to the current ones.
