@@ -238,32 +238,34 @@ Clock insertion delay
 ---------------------
 
 The block's clock report (``make clock-report``) read these figures on the final database of run
-r09. It times the clock from the edge at the clock pin to every sink, with the routes extracted at
-nominal RC, and takes each sink midway between its early and late arrival. So neither the RC corner
-nor the derates are in its figures. Skew is the spread from the earliest to the latest register.
+r12. It times the clock from the edge at the clock pin to every sink, with the routes extracted by
+the kit's OpenRCX rules in a session of their own, scaled to max RC at the slow corner and min RC
+at the fast one (as the flow's ECO and the sign-off read them), and takes each sink midway between
+its early and late arrival; the derates are not in its figures. Skew is the spread from the
+earliest to the latest register. The survivor banks' registers are clocked about 0.95 ns late by
+design, which is part of the spread.
 
 =============================================  =========================  =========================
-Figure (ns, run r09)                           slow (1.08 V, 125 °C)      fast (1.32 V, -40 °C)
+Figure (ns, run r12)                           slow (1.08 V, 125 °C)      fast (1.32 V, -40 °C)
 =============================================  =========================  =========================
-``clk`` registers (9,679), earliest            2.465                      1.084
-``clk`` registers, mean                        2.692                      1.183
-``clk`` registers, latest                      2.988                      1.314
-``clk`` skew                                   0.523                      0.230
-``clk`` SRAM clock pins (14)                   2.634 to 2.822             1.162 to 1.244
-``pclk`` registers (75), earliest              0.749                      0.329
-``pclk`` registers, mean                       0.791                      0.345
-``pclk`` registers, latest                     0.811                      0.353
-``pclk`` skew                                  0.062                      0.024
+``clk`` registers (9,679), earliest            3.033                      1.367
+``clk`` registers, mean                        3.384                      1.523
+``clk`` registers, latest                      5.270                      2.240
+``clk`` skew                                   2.237                      0.873
+``clk`` SRAM clock pins (14)                   3.133 to 4.053             1.415 to 1.835
+``pclk`` registers (75), earliest              0.810                      0.359
+``pclk`` registers, mean                       0.860                      0.377
+``pclk`` registers, latest                     0.893                      0.391
+``pclk`` skew                                  0.083                      0.032
 =============================================  =========================  =========================
 
-The sign-off timing counts the port budgets from a mean register arrival that it reads with the
-corner's RC and the block's derates. On the final database of run r07 that was 3.509 ns for ``clk``
-and 0.871 ns for ``pclk`` at the slow corner (1.504 and 0.372 ns at the fast corner), later than
-that run's clock report (2.525 and 0.754 ns; 1.109 and 0.328 ns) at both corners. The RC corner and
-derates cannot explain that at the fast corner, where min RC makes the arrival earlier and the
-derates move it by 5% at most, and the cause is still open; it was not read again on run r09. The
-chip's clock tree should therefore be balanced against the insertion delay in the timing models
-(see `Timing models`_), not against this table.
+The sign-off timing counts the port budgets from a mean register arrival. On run r12's final
+database it read 3.384 ns for ``clk`` and 0.860 ns for ``pclk`` at the slow corner and 1.523 and
+0.377 ns at the fast corner, the clock report's means. Before commit d44bfb0 the clock report extracted
+with the platform's ``rcx_patterns.rules`` in the session that reported, which read far less wire
+capacitance (on r07, 2.525 ns for ``clk`` at the slow corner against sign-off's 3.509 ns); that
+was the cause of the gap noted for r07. The chip's clock tree should still be balanced against the
+insertion delay in the timing models (see `Timing models`_), which carry the derates.
 
 
 Settings and streams
