@@ -263,8 +263,9 @@ The sign-off timing counts the port budgets from a mean register arrival. On run
 database it read 3.384 ns for ``clk`` and 0.860 ns for ``pclk`` at the slow corner and 1.523 and
 0.377 ns at the fast corner, the clock report's means. Before commit d44bfb0 the clock report extracted
 with the platform's ``rcx_patterns.rules`` in the session that reported, which read far less wire
-capacitance (on r07, 2.525 ns for ``clk`` at the slow corner against sign-off's 3.509 ns); that
-was the cause of the gap noted for r07. The chip's clock tree should still be balanced against the
+capacitance. On r11's final database the old extraction read a mean ``clk`` arrival of 2.799 ns
+at the slow corner and the new one 3.384 ns, sign-off's figure; the gap noted for r07 (2.525 ns
+against sign-off's 3.509 ns) is of the same size and most likely has the same cause. The chip's clock tree should still be balanced against the
 insertion delay in the timing models (see `Timing models`_), which carry the derates.
 
 
