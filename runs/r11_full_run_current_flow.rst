@@ -96,8 +96,9 @@ Own clock report
 The clock report in this run read setup +0.488 ns and at most 64 ps of clock-pin slew at the slow
 corner on the final database, against the ECO's -1.460 ns. It extracted in its own session with
 the platform's ``rcx_patterns.rules``, where the ECO and the hand-off SPEF use the kit's OpenRCX
-rules in a separate session, scaled per corner. This is the cause of the gap between the own clock
-report and sign-off noted since r07. The report now extracts as the ECO does (commit d44bfb0); on
+rules in a separate session, scaled per corner. On this database that is the whole gap between the
+own clock report and sign-off (below); the gap noted since r07 is of the same size and most likely
+has the same cause. The report now extracts as the ECO does (commit d44bfb0); on
 this database it then reads setup -1.460 ns, at most 193 ps of clock-pin slew at the slow corner
 (the lane 5 register that sign-off names) and a register insertion spread of 3.031 to 5.269 ns at
 the slow corner (the survivor banks' 0.95 ns delay is part of that spread by design).
