@@ -88,13 +88,13 @@ Some timing is not in the models:
 (routed netlist, the same corner's SPEF, the block's ``func`` constraints without drivers). It fails
 where a port differs by more than 20 ps, is timed on one side only, or where either run does not
 complete. The reset ports are shown and not compared, for the reason above. On the final layout of
-run r09 every compared port agrees within 12 ps:
+run r17 every compared port agrees within 11 ps:
 
 ======  ================  ===================================  ===================================
 Corner  Ports compared    Largest setup difference             Largest hold difference
 ======  ================  ===================================  ===================================
-slow    483               -11.8 ps (``lvl_valid``)             -8.6 ps (``pass_in_data[107]``)
-fast    483               -5.3 ps (``pass_in_data[65]``)       -6.5 ps (``pass_out_data[22]``)
+slow    483               -10.4 ps (``lvl_valid``)             -7.9 ps (``lvl_data[82]``)
+fast    483               -4.2 ps (``lvl_valid``)              -5.0 ps (``lvl_data[131]``)
 ======  ================  ===================================  ===================================
 
 A positive difference means the model gives more slack than the flat block.
@@ -108,12 +108,13 @@ corner is written from it on the final layout, with every port delay counted fro
 instead. It names ports and clocks, and keeps the block's clocks, uncertainty, derates, output
 loads, case analysis and exceptions; only a timing exception may name inner pins, as the ``shift``
 SDC's hold exception at the handshake D pins does, for a chip that times the block's netlist flat.
-For example, on the final layout of run r09 the reference register's clock arrives 3.430 ns (late)
-and 3.103 ns (early) after the edge at ``clk`` at the slow corner, so the ``lvl_data`` budget of
-3.5 ns becomes an input delay of 6.930 ns and its minimum of 0 ns one of 3.103 ns. Read on the flat
-netlist with the slow SPEF, the hand-off ``func`` SDC of the slow corner gave every port the same
-setup and hold slack as the block's own SDC (988 figures on the final layout of run r07; this
-comparison was not repeated on run r09).
+For example, on the final layout of run r17 the reference register's clock arrives 2.915 ns (late)
+and 2.638 ns (early) after the edge at ``clk`` at the slow corner, so the ``lvl_data`` budget of
+3.5 ns becomes an input delay of 6.415 ns and its minimum of 0 ns one of 2.638 ns (read from the
+hand-off ``func`` SDC of the slow corner). Read on the flat netlist with the slow SPEF, the hand-off
+``func`` SDC of the slow corner gave every port the same setup and hold slack as the block's own SDC
+(988 figures on the final layout of run r07; this comparison was not repeated on runs r09 and
+r17).
 
 
 Outline and pins
@@ -202,7 +203,7 @@ every port. The budgets hold for an ``sg13g2_buf_2`` driving each input and 10 f
 In ``func`` the scan ports have no budget, because ``test_mode``, ``scan_en`` and ``scan_in`` are held
 at 0 and ``scan_out`` is constant. The resets have no budget in ``func`` either. They are
 asynchronous, and inside the block the path from each reset pin is bounded to one period of its own
-clock (see `Timing models`_). The ``pclk`` chain is chain 3 in run r09 (see `Scan`_).
+clock (see `Timing models`_). The ``pclk`` chain is chain 3 in run r17 (see `Scan`_).
 
 
 Clocks and resets
@@ -238,30 +239,32 @@ Clock insertion delay
 ---------------------
 
 The block's clock report (``make clock-report``) read these figures on the final database of run
-r12. It times the clock from the edge at the clock pin to every sink, with the routes extracted by
+r17. It times the clock from the edge at the clock pin to every sink, with the routes extracted by
 the kit's OpenRCX rules in a session of their own, scaled to max RC at the slow corner and min RC
 at the fast one (as the flow's ECO and the sign-off read them), and takes each sink midway between
 its early and late arrival; the derates are not in its figures. Skew is the spread from the
-earliest to the latest register. The survivor banks' registers are clocked about 0.95 ns late by
-design, which is part of the spread.
+earliest to the latest register. The survivor banks' registers are clocked about 0.9 ns after the
+sorter's by design, which is part of the spread, and the list writer's 32 info registers about
+1.5 ns after the mean, which is not (their gated clock nets run round list macro C1; see run
+r17's record).
 
 =============================================  =========================  =========================
-Figure (ns, run r12)                           slow (1.08 V, 125 °C)      fast (1.32 V, -40 °C)
+Figure (ns, run r17)                           slow (1.08 V, 125 °C)      fast (1.32 V, -40 °C)
 =============================================  =========================  =========================
-``clk`` registers (9,679), earliest            3.033                      1.367
-``clk`` registers, mean                        3.384                      1.523
-``clk`` registers, latest                      5.270                      2.240
-``clk`` skew                                   2.237                      0.873
-``clk`` SRAM clock pins (14)                   3.133 to 4.053             1.415 to 1.835
-``pclk`` registers (75), earliest              0.810                      0.359
-``pclk`` registers, mean                       0.860                      0.377
-``pclk`` registers, latest                     0.893                      0.391
-``pclk`` skew                                  0.083                      0.032
+``clk`` registers (8,239), earliest            2.564                      1.155
+``clk`` registers, mean                        2.876                      1.288
+``clk`` registers, latest                      4.583                      1.933
+``clk`` skew                                   2.019                      0.778
+``clk`` SRAM clock pins (14)                   2.567 to 2.783             1.164 to 1.254
+``pclk`` registers (75), earliest              0.815                      0.357
+``pclk`` registers, mean                       0.878                      0.381
+``pclk`` registers, latest                     0.919                      0.402
+``pclk`` skew                                  0.104                      0.045
 =============================================  =========================  =========================
 
-The sign-off timing counts the port budgets from a mean register arrival. On run r12's final
-database it read 3.384 ns for ``clk`` and 0.860 ns for ``pclk`` at the slow corner and 1.523 and
-0.377 ns at the fast corner, the clock report's means. Before commit d44bfb0 the clock report extracted
+The sign-off timing counts the port budgets from a mean register arrival. On run r17's final
+database it read 2.876 ns for ``clk`` and 0.878 ns for ``pclk`` at the slow corner and 1.288 and
+0.381 ns at the fast corner, the clock report's means. Before commit d44bfb0 the clock report extracted
 with the platform's ``rcx_patterns.rules`` in the session that reported, which read far less wire
 capacitance. On r11's final database the old extraction read a mean ``clk`` arrival of 2.799 ns
 at the slow corner and the new one 3.384 ns, sign-off's figure; the gap noted for r07 (2.525 ns
@@ -290,30 +293,31 @@ Scan
 
 The block has eight scan chains, stitched in the netlist after placement. Chain i runs from
 ``scan_in[i]`` to ``scan_out[i]``, and no chain mixes ``clk`` and ``pclk`` flops. The lengths are
-those of the final netlist of run r09 (the same as in run r07):
+those of the final netlist of run r17 (read from its scan chain report):
 
 =====  ===============  ================  ========  =======
 Chain  Scan in          Scan out          Clock     Flops
 =====  ===============  ================  ========  =======
-0      ``scan_in[0]``   ``scan_out[0]``   ``clk``   1383
-1      ``scan_in[1]``   ``scan_out[1]``   ``clk``   1382
-2      ``scan_in[2]``   ``scan_out[2]``   ``clk``   1383
+0      ``scan_in[0]``   ``scan_out[0]``   ``clk``   1177
+1      ``scan_in[1]``   ``scan_out[1]``   ``clk``   1177
+2      ``scan_in[2]``   ``scan_out[2]``   ``clk``   1177
 3      ``scan_in[3]``   ``scan_out[3]``   ``pclk``  75
-4      ``scan_in[4]``   ``scan_out[4]``   ``clk``   1383
-5      ``scan_in[5]``   ``scan_out[5]``   ``clk``   1383
-6      ``scan_in[6]``   ``scan_out[6]``   ``clk``   1382
-7      ``scan_in[7]``   ``scan_out[7]``   ``clk``   1383
+4      ``scan_in[4]``   ``scan_out[4]``   ``clk``   1177
+5      ``scan_in[5]``   ``scan_out[5]``   ``clk``   1177
+6      ``scan_in[6]``   ``scan_out[6]``   ``clk``   1177
+7      ``scan_in[7]``   ``scan_out[7]``   ``clk``   1177
 =====  ===============  ================  ========  =======
 
-The stitch numbers the chains by the height of their first flop along the ``scan_in`` pins, so a
-later placement can give the ``pclk`` chain another number.
+The stitch keeps the ``pclk`` chain on port 3, which the ``shift`` constraints budget on ``pclk``,
+and numbers the ``clk`` chains by the height of their first flop along the other ``scan_in``
+pins.
 
 * ``test_mode`` must be 1 for the whole test. It bypasses the reset synchronizers, so ``rst_n`` and
   ``presetn`` act directly, and it enables ``scan_out``, which is held at 0 while ``test_mode`` is 0.
 * ``scan_en`` selects shift and opens every clock gate.
 * In shift the tester drives ``clk`` and ``pclk`` from one 25 MHz clock, so all eight chains shift
-  together. A full load takes one cycle per flop of the longest chain, which is 55.3 us at 25 MHz
-  in run r09.
+  together. A full load takes one cycle per flop of the longest chain, which is 47.1 us at 25 MHz
+  in run r17.
 * ``rst_n`` and ``presetn`` must be held high during shift.
 * A capture cycle must pulse only one of the two clocks. The shift timing drops the hold checks at
   the flops that the settings and status handshakes reach from the other clock, which is safe only
@@ -327,7 +331,7 @@ Power
 
 The block's supply pins are its vertical TopMetal1 straps, ``VDD`` and ``VSS``. The block's own grid
 uses the Metal1 rails, horizontal Metal5 straps and these TopMetal1 straps. The straps as placed in
-run r09 (read from its final DEF):
+run r17 (read from its final database):
 
 =======  =========  =======  ======================  =========  ======  ==================
 Net      Layer      Width    First strap center (x)  Pitch      Straps  Extent (y)
@@ -340,12 +344,12 @@ Each ``VDD`` strap runs 2.2 um east of a ``VSS`` strap, so the pairs repeat ever
 block.
 
 TopMetal2 belongs to the chip, and nothing of the block is on it (``make check-tm2`` finds no
-TopMetal2 shape in the GDS of run r09). Over the block the chip must keep 5 um between two
+TopMetal2 shape in the GDS of run r17). Over the block the chip must keep 5 um between two
 TopMetal2 lines where one of them is wider than 5 um and they run side by side for more than 50 um,
 in power straps and rings too. This is the kit's wide-metal spacing rule TM2.bR. The kit's KLayout
 deck checks it as a recommended rule, so a precheck run or a run with ``--no_recommended`` skips it.
 
-We judge the block's static IR drop with ideal sources where the chip's TopMetal2 straps cross the
+The block's static IR drop is judged with ideal sources where the chip's TopMetal2 straps cross the
 TopMetal1 straps. The chip's TopMetal2 straps are assumed to run horizontally at a pitch of 100 um
 across the whole block, with the first one 50 um above the block's lower edge (y = 50 um, 150 um and
 so on, 19 lines over the 1900 um outline). Each line crossing a TopMetal1 strap gives one source on
@@ -356,25 +360,26 @@ the block's 3%. A coarser TopMetal2 pitch over the block makes the block's figur
 Power and IR drop
 -----------------
 
-The power comes from the sign-off of the final layout of run r09 (its ``signoff run --release``),
+The power comes from the sign-off of the final layout of run r17 (the sign-off run of its
+``make signoff``),
 with the switching activity of the testbench run ``workload``. That run keeps the level stream
 valid and the LLR stream ready for 61 us, with ``clk`` at 115 MHz and ``pclk`` at 50 MHz. Power is given at the typical corner
 (1.20 V, 25 °C) in ``func``, and the IR drop is for that power with the sources above. The power
 is split two ways, by kind and by group of cells, and each split adds up to the total.
 
 ======================================  ================
-Figure                                  Run r09
+Figure                                  Run r17
 ======================================  ================
-total power                             101.3 mW
-internal                                65.9 mW
-switching                               35.4 mW
+total power                             95.95 mW
+internal                                58.87 mW
+switching                               37.05 mW
 leakage                                 0.03 mW
-clock network                           29.2 mW
-registers                               28.5 mW
-combinational logic                     33.3 mW
-SRAM macros                             10.3 mW
-static IR drop, ``VDD``                 0.28% (3.38 mV)
-static IR drop, ``VSS``                 0.24% (2.9 mV)
+clock network                           24.61 mW
+registers                               24.19 mW
+combinational logic                     36.89 mW
+SRAM macros                             10.26 mW
+static IR drop, ``VDD``                 0.28% (3.39 mV)
+static IR drop, ``VSS``                 0.33% (4.02 mV)
 ======================================  ================
 
 

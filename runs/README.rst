@@ -3,7 +3,7 @@ Runs
 
 Each row is one run that decided something. Slack is setup at the slow corner in ``func`` with ideal
 clocks unless the row says otherwise. Overflow and DRC come from global and detailed routing, and
-from the kit's deck where the row says so. ``signoff.csv`` holds the main figures of r12 as
+from the kit's deck where the row says so. ``signoff.csv`` holds the main figures of r17 as
 ``signoff run --record`` wrote them in its ``make signoff``, for the command's ``record`` check.
 
 .. list-table::
@@ -217,3 +217,33 @@ from the kit's deck where the row says so. ``signoff.csv`` holds the main figure
      - 0
      - 0 router violations after a rerouted antenna round, 0 antenna nets; sign-off not run
      - 49.6% at stitching
+   * - `r15 <r17_release_1_1.rst>`_
+     - e2a71ff
+     - ``make signoff`` from an empty build folder to the sign-off verdict (8 threads, 145 minutes);
+       sign-off FAIL on the pending list only, renewed in ce55723
+     - -0.368 (sign-off, 12 endpoints)
+     - -1.2
+     - +0.031 (fast corner), met everywhere
+     - 0
+     - 0 router violations, 0 antenna nets, 0 DRC markers (kit's main deck), LVS clean
+     - 49.6% at stitching, 52.5% final
+   * - `r17 <r17_release_1_1.rst>`_ (release 1.1)
+     - ce55723
+     - ``make signoff`` from an empty build folder to the sign-off verdict (8 threads, 139
+       minutes), then ``signoff run --release``
+     - -0.368 (sign-off, 12 endpoints); loop -1.420 placed, -1.430 after the tree, -2.046 on the
+       global routes, -0.582 at sign-off; every stage as r15 to the last digit read
+     - -1.2
+     - +0.031 (fast corner), met everywhere
+     - 0
+     - 0 router violations, 0 antenna nets, 0 DRC markers (kit's main deck), LVS clean
+     - 49.6% at stitching, 52.5% final
+   * - `r16 <r16_clock_cells_beside_macros.rst>`_
+     - d5bf3af's tree stage on r15's stitched database
+     - tree and global route, then detailed route, antennas and ECO without a clean route (6 threads)
+     - -0.495 on the global routes (r15: -0.544); loop -1.922 (r15: -2.046)
+     - -131.0 on the global routes (r15: -141.3)
+     - +0.032 on the global routes
+     - 0
+     - 1 router violation left after the detailed route, the antenna stage's and the ECO's routes and their second sessions; no final layout
+     - as r15

@@ -303,3 +303,58 @@ Later columns
 
 The levers measured against this table, each at synthesis, placement and the tree stage, and the
 table of the RTL that takes the E3 register boundary out of the loop, are in run r14.
+
+Release runs r15 and r17
+------------------------
+
+The RTL of r14 (E3 without a register, so four loop stages with E2 to S1 over two cycles), read on
+the databases of runs r15 and r17 (release 1.1) with ``scripts/stage_table.tcl`` of commit e2a71ff
+at 4 threads (``make stage-table`` in r15's build, the script called directly in r17's). Both runs
+read the same to the last digit in every column.
+Placement and the tree stage read the placement estimate, the global-route column the stored
+global routes, and the sign-off column the slow SPEF of each run's clock report.
+
+.. list-table:: Worst slack (ns), failing endpoints in parentheses
+   :header-rows: 1
+
+   * - stage
+     - placement, ideal clocks
+     - tree stage
+     - global route
+     - sign-off
+   * - E1
+     - -0.249 (4)
+     - -0.376 (14)
+     - -0.544 (38)
+     - -0.368 (3)
+   * - E2
+     - -0.227 (52)
+     - -0.374 (195)
+     - -0.492 (512)
+     - 0.024 (0)
+   * - S1 (E2 to S1, two cycles)
+     - -0.610 (99)
+     - -0.360 (61)
+     - -0.515 (219)
+     - 0.028 (0)
+   * - S2
+     - -0.334 (14)
+     - -0.320 (39)
+     - -0.496 (43)
+     - -0.266 (3)
+   * - loop sum
+     - -1.420
+     - -1.430
+     - -2.046
+     - -0.582
+   * - survivor banks' input
+     - -0.431 (332)
+     - 0.024 (0)
+     - -0.242 (14)
+     - -0.140 (6)
+
+The placement and tree columns equal r14's to 1 ps (r14's tree was built before the talking-skew
+balance, which left the loop unchanged). The global routes read the loop 0.175 ns worse than r14's.
+From the global routes to sign-off the loop gains 1.46 ns (r11: 1.50 ns over five stages). At
+sign-off E1 and S2 hold the whole miss; the worst E1 path has 7.77 ns of cells, 0.14 ns of net
+delay and 0.61 ns of derate, with a 740 um wire from a lane-4 buffer to its register.
