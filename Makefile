@@ -99,7 +99,7 @@ TIMED_STAGE = TMPDIR=/tmp QT_QPA_PLATFORM=offscreen /usr/bin/time -f "stage time
   $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS)
 
 $(BUILD)/stamps/cts: FORCE
-	$(call stamp,$@,flow/cts.tcl flow/parasitics.tcl $(STAGE_COMMON),threads=$(THREADS))
+	$(call stamp,$@,flow/cts.tcl flow/macro_side.tcl flow/parasitics.tcl $(STAGE_COMMON),threads=$(THREADS))
 
 $(BUILD)/6_cts.odb: $(BUILD)/5_stitch.odb $(BUILD)/stamps/cts
 	$(TIMED_STAGE) flow/cts.tcl 2>&1 | tee $(BUILD)/logs/6_cts.log

@@ -1,6 +1,7 @@
 # Clock trees by level: trunk, one balanced level of clock gates and SRAM clock pins, a tree per gate
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] parasitics.tcl]
+source [file join [file dirname [info script]] macro_side.tcl]
 
 load_stage 5_stitch
 set_corner_rc
@@ -315,8 +316,10 @@ foreach bank {0 1} {
   }
 }
 
-# Legal sites for the tree's buffers
-detailed_placement -max_displacement {1000 400}
+# Legal sites for the tree's buffers, each on the side of the macros where the builder put it
+report_macro_crossings "tree as built"
+legalize_keeping_clock_sides "tree legalized"
+report_macro_crossings "tree legalized"
 
 # Propagated clocks: the constraints are read again so that port delays count from the mean
 # register clock arrival of the built tree
@@ -671,8 +674,9 @@ report_worst_slack -min -digits 3
 repair_timing -setup -setup_margin 0.0 -repair_tns 0 -max_iterations 600 -skip_last_gasp -verbose
 repair_timing -hold -hold_margin 0.05
 
-detailed_placement -max_displacement {1000 400}
+legalize_keeping_clock_sides "after repair"
 optimize_mirroring
+report_macro_crossings "tree stage"
 check_placement -verbose
 
 global_connect

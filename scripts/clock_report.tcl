@@ -366,7 +366,7 @@ foreach clock {clk pclk} {
         }
         foreach {time source} [list $low $low_source $high $high_source] {
           set skew [expr {abs($capture_time - $time)}]
-          set entry [list [expr {$skew - $allowed}] $skew $source $time $name/$pin_name $capture_time]
+          set entry [list [expr {$skew - $allowed}] $skew $source $time $name/$pin_name $capture_time $group]
           if {$worst eq "" || [lindex $entry 0] > [lindex $worst 0]} {
             set worst $entry
           }
@@ -389,6 +389,16 @@ foreach clock {clk pclk} {
     lassign $entry excess skew source source_time capture capture_time
     puts [format "    %.3f ns (%+.3f) %s at %.3f ns -> %s at %.3f ns" \
       $skew $excess $source $source_time $capture $capture_time]
+  }
+  # Capture pins over their limit by the clock group of the capturing register
+  set over_by_group {}
+  foreach entry $worst_pairs {
+    if {[lindex $entry 0] > 0.0} {
+      dict incr over_by_group [lindex $entry 6]
+    }
+  }
+  foreach {group count} [lsort -stride 2 -index 1 -integer -decreasing $over_by_group] {
+    puts [format "    %5d over in %s" $count $group]
   }
   if {$over} {
     lassign [lindex $worst_pairs 0] excess skew source source_time capture
