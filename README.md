@@ -29,6 +29,15 @@ clock-pin slew, DRC, LVS, routing, antennas, IR drop, power and every other chec
 the release bars allow nothing open. The release commit and tag are given under Release
 below.
 
+**Since release 1.1** (commits after tag `v1.1`, not through `make signoff`): the tree stage keeps
+each clock cell on its side of the SRAM macros when it legalizes (`flow/macro_side.tcl`, run r16).
+On r15's stitched database at 6 threads it took the list writer's clock gates out of the channel
+under list macro C1. At global route, 236 capture pins were over the talking-skew limit instead of
+398, the widest pair 0.463 ns instead of 1.709 ns, and setup -0.495 ns instead of -0.544 ns. After
+the ECO, 176 pins were over, the widest 0.417 ns, and setup -0.367 ns. r16's route kept one Metal5
+short that no second session cleared, so no layout with this change has been signed off. The
+figures below are release 1.1's.
+
 ## Targets and results
 
 Figures come from run r17, release 1.1's `make signoff` (commit ce55723, RTL of commit ca8eb84),
@@ -179,7 +188,7 @@ final database of that run.
 
 ## Release
 
-Release 1.1 is the commit tagged `v1.1`: the flow, constraints, RTL, sign-off configuration and
+Release 1.1 is commit 225a825 (tag `v1.1`): the flow, constraints, RTL, sign-off configuration and
 pending list of commit ce55723, from which run r17's `make signoff` ran in a fresh clone with an
 empty build folder, with that run's records, this README and the integration notes updated to
 r17. The block is not signed off at 1.1; what is open is listed above and in
