@@ -99,7 +99,7 @@ TIMED_STAGE = TMPDIR=/tmp QT_QPA_PLATFORM=offscreen /usr/bin/time -f "stage time
   $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS)
 
 $(BUILD)/stamps/cts: FORCE
-	$(call stamp,$@,flow/cts.tcl flow/macro_side.tcl flow/parasitics.tcl $(STAGE_COMMON),threads=$(THREADS))
+	$(call stamp,$@,flow/cts.tcl flow/macro_side.tcl flow/talk_skew.tcl flow/parasitics.tcl $(STAGE_COMMON),threads=$(THREADS))
 
 $(BUILD)/6_cts.odb: $(BUILD)/5_stitch.odb $(BUILD)/stamps/cts
 	$(TIMED_STAGE) flow/cts.tcl 2>&1 | tee $(BUILD)/logs/6_cts.log
@@ -111,10 +111,15 @@ $(BUILD)/7_groute.odb: $(BUILD)/6_cts.odb $(BUILD)/stamps/groute
 	$(TIMED_STAGE) flow/groute.tcl 2>&1 | tee $(BUILD)/logs/7_groute.log
 
 $(BUILD)/stamps/route: FORCE
-	$(call stamp,$@,flow/droute.tcl $(STAGE_COMMON),threads=$(THREADS))
+	$(call stamp,$@,flow/droute.tcl flow/reroute.tcl flow/route_layers.tcl flow/route_retry.tcl $(STAGE_COMMON),threads=$(THREADS))
 
+# A route left with violations is run again from its saved database in a session of its own
+# (flow/reroute.tcl), as in the antenna stage and the ECO
 $(BUILD)/8_route.odb: $(BUILD)/7_groute.odb $(BUILD)/stamps/route
-	$(TIMED_STAGE) flow/droute.tcl 2>&1 | tee $(BUILD)/logs/8_route.log
+	rm -f $(BUILD)/8_route_failed.odb
+	$(TIMED_STAGE) flow/droute.tcl 2>&1 | tee $(BUILD)/logs/8_route.log || { \
+	  test -f $(BUILD)/8_route_failed.odb && \
+	  REROUTE_STAGE=8_route $(TIMED_STAGE) flow/reroute.tcl 2>&1 | tee $(BUILD)/logs/8_route_reroute_stage.log; }
 
 $(BUILD)/stamps/finish: FORCE
 	$(call stamp,$@,flow/finish.tcl $(STAGE_COMMON) $(FLOW_CONFIG),threads=$(THREADS))
@@ -157,7 +162,7 @@ $(BUILD)/8_1_antenna.odb: $(BUILD)/8_route.odb $(BUILD)/stamps/antenna
 
 $(BUILD)/stamps/eco: FORCE
 	$(call stamp,$@,flow/eco.tcl flow/reroute.tcl flow/extract_spef.tcl flow/route_layers.tcl flow/route_retry.tcl \
-  flow/route_repair.tcl flow/parasitics.tcl $(STAGE_COMMON),threads=$(THREADS))
+  flow/route_repair.tcl flow/parasitics.tcl flow/talk_skew.tcl $(STAGE_COMMON),threads=$(THREADS))
 
 # As in the antenna stage; the ECO's own timing after its extraction is then not written
 $(BUILD)/8_2_eco.odb: $(BUILD)/8_1_antenna.odb $(BUILD)/stamps/eco

@@ -5,6 +5,7 @@ source [file join [file dirname [info script]] route_layers.tcl]
 source [file join [file dirname [info script]] route_retry.tcl]
 source [file join [file dirname [info script]] route_repair.tcl]
 source [file join [file dirname [info script]] parasitics.tcl]
+source [file join [file dirname [info script]] talk_skew.tcl]
 
 set ::clock_tree_built 1
 load_stage 8_1_antenna
@@ -71,12 +72,19 @@ proc strongest_variant {master} {
   }
   return $best
 }
+# A pin within a tenth of its limit counts too: in r15 and r17 the antenna diodes and the routes
+# that the ECO itself lays took the A_DIN[50] pins of both list macros from inside their limit
+# before the ECO to 0.631 ns against 0.595 ns at sign-off.
+set electrical_margin 0.1
 set electrical_report $build_dir/reports/8_2_eco_electrical_sizing.rpt
-report_check_types -max_slew -max_capacitance -violators > $electrical_report
+report_check_types -max_slew -max_capacitance -max_count 500 -digits 3 > $electrical_report
 set sized {}
 set buffered 0
+set near_limit 0
 foreach line [split [read [open $electrical_report]] \n] {
-  if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} continue
+  if {![regexp {^(\S+)\s+(\S+)\s+\S+\s+(\S+)\s+\((VIOLATED|MET)\)} $line -> pin_name limit slack]} continue
+  if {$slack >= $electrical_margin * $limit} continue
+  incr near_limit
   # the hierarchy part of a name is matched with its brackets escaped, the pin part as reported
   set separator [string last / $pin_name]
   set pin [get_pins -quiet "[string map {[ \\[ ] \\]} [string range $pin_name 0 [expr {$separator - 1}]]][string range $pin_name $separator end]"]
@@ -106,7 +114,8 @@ foreach line [split [read [open $electrical_report]] \n] {
     }
   }
 }
-puts "ECO: [llength $sized] drivers sized up or buffered for slew and load ($buffered delay cells buffered)"
+puts "ECO: $near_limit pins over or within [expr {round($electrical_margin * 100)}]% of their slew or load limit,\
+  [llength $sized] drivers sized up or buffered ($buffered delay cells buffered)"
 sta::delays_invalid
 
 # Weak drivers of long nets on failing setup paths. A cell with no stronger variant cannot be sized
@@ -136,6 +145,26 @@ foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_cou
 }
 puts "ECO: $weak_drivers weak drivers on failing setup paths buffered"
 sta::delays_invalid
+
+# Registers that talk (flow/talk_skew.tcl), on the extracted routes
+# The tree stage holds the skew between registers that talk to 0.26 ns on placement estimates, but
+# the routes move single branches: in r16 after the ECO, 176 capture pins were over the clock
+# report's 0.3 ns, by at most 0.117 ns (a lane 3 broadcast register behind a leaf buffer against
+# the E2 registers, the list writer behind its channel repeaters against the list path's hold
+# registers, the reader's rows against lanes 2 and 5). The early register of each pair over
+# 0.24 ns gets buffers ahead of it while its outputs keep 0.2 ns of setup slack after the delay.
+# The loop's gates may be delayed here, under that same condition; the survivor banks keep their
+# deliberate delay. The hold repair below follows the new buffers.
+# Where a late end of such a pair is a clock pin behind a stray-pin leaf buffer of its own (the
+# lane 3 broadcast register of r16), the buffer is taken out, and the early registers are then
+# balanced again.
+talk_setup
+set talk_buffers [delay_early_registers 0.24 0.1 3 {*u_bank_gate*} extracted eco_talk]
+set ::talk_changed_nets {}
+set leaf_buffers_out [bypass_late_leaf_buffers 0.24 0.1]
+incr talk_buffers [delay_early_registers 0.24 0.1 2 {*u_bank_gate*} extracted eco_talk]
+puts "ECO: $talk_buffers clock buffers ahead of early registers that talk, $leaf_buffers_out leaf buffers\
+  taken out ahead of late ones"
 
 # No buffering for slews here: the nets that a new buffer makes have no extracted parasitics, so the
 # repair saw them without wire. In the first full ECO of r09 it put an sg13g2_buf_1 on a lane's
@@ -177,7 +206,7 @@ foreach inst [$block getInsts] {
 check_placement -verbose
 puts "ECO: [llength $touched] new or resized cells"
 
-# The wires of every net on a touched cell are laid again
+# The wires of every net on a touched cell are laid again,
 set nets {}
 foreach inst $touched {
   foreach iterm [$inst getITerms] {
@@ -185,6 +214,16 @@ foreach inst $touched {
     if {$net ne "NULL" && ![$net isSpecial] && $net ni $nets} {
       lappend nets $net
     }
+  }
+}
+# and the nets that a leaf buffer taken out has left to its register
+foreach net_name $::talk_changed_nets {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    error "net $net_name, left by a leaf buffer taken out, not found"
+  }
+  if {$net ni $nets} {
+    lappend nets $net
   }
 }
 foreach net $nets {

@@ -13,6 +13,7 @@ set_corner_rc
 # pass-through wires need beside macros L2 and L4 to step to their tracks, and 270 Metal5 shorts
 # stayed at the pins (r08).
 macro_keepout_create
+puts "Metal5 edge strips closed over the SRAMs: [close_macro_edge_strips]"
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 pin_access

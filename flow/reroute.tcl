@@ -24,7 +24,9 @@ if {![file exists $drc_report]} {
 }
 set violations [llength [regexp -all -inline {violation type} [exec cat $drc_report]]]
 puts "routed again in a new session: $violations routing violations, $antenna_nets antenna nets"
-if {$violations > 0 || $antenna_nets > 0} {
+# After detailed routing the antenna stage follows, so there antenna nets are left to it
+set antennas_fail [expr {$antenna_nets > 0 && $stage ne "8_route"}]
+if {$violations > 0 || $antennas_fail} {
   error "routing again left $violations routing violations and $antenna_nets antenna nets"
 }
 

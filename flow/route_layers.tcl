@@ -117,3 +117,64 @@ proc check_gcell_grid {} {
     error "gcell grid [lrange $xs 0 1] [lrange $ys 0 1] differs from the keep-out's $gcell_size um from 0"
   }
 }
+
+# Metal5 closed over each SRAM between an edge and the strap pair next to it
+# The SRAM grids lay their first Metal5 strap 3.1 um inside the macro's lower edge (and row N2's
+# last one 5.2 um inside its upper edge). Metal4 is closed over the macros, so a wire that the
+# routers lay on Metal5 in that strip, or between the pair's two straps, can leave only along it.
+# In r16 a net into level macro L2's A_ADDR[1] ran there and stepped across the VSS strap: one
+# Metal5 short that stayed through detailed routing, the antenna stage, the ECO and a new session
+# for each. Where a strap pair starts within 8 um of a macro's edge, Metal5 is closed from the edge
+# to the pair's far side, for both routers; the obstructions stay in the database.
+proc close_macro_edge_strips {} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set dbu [$block getDbUnitsPerMicron]
+  set metal5 [$tech findLayer Metal5]
+  set reach [expr {round(8.0 * $dbu)}]
+  # Metal5 strap boxes of both supplies
+  set straps {}
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box getTechLayer] eq $metal5 && ![$box isVia]} {
+          lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  set created 0
+  dict for {role inst} [macro_roles] {
+    set box [$inst getBBox]
+    set x0 [$box xMin]
+    set y0 [$box yMin]
+    set x1 [$box xMax]
+    set y1 [$box yMax]
+    # Straps across the macro, sorted from its lower edge up
+    set inside {}
+    foreach strap $straps {
+      lassign $strap sx0 sy0 sx1 sy1
+      if {$sx0 < $x1 && $sx1 > $x0 && $sy0 >= $y0 && $sy1 <= $y1} {
+        lappend inside [list $sy0 $sy1]
+      }
+    }
+    set inside [lsort -integer -index 0 -unique $inside]
+    if {[llength $inside] < 2} continue
+    # Lower edge: the first two straps; upper edge: the last two
+    lassign [lindex $inside 0] first_low
+    lassign [lindex $inside 1] second_low second_high
+    if {$first_low - $y0 <= $reach} {
+      odb::dbObstruction_create $block $metal5 $x0 $y0 $x1 $second_high
+      incr created
+      puts [format "Metal5 closed over %s from its lower edge to %.2f um" $role [expr {double($second_high) / $dbu}]]
+    }
+    lassign [lindex $inside end] last_low last_high
+    lassign [lindex $inside end-1] before_low
+    if {$y1 - $last_high <= $reach} {
+      odb::dbObstruction_create $block $metal5 $x0 $before_low $x1 $y1
+      incr created
+      puts [format "Metal5 closed over %s from %.2f um to its upper edge" $role [expr {double($before_low) / $dbu}]]
+    }
+  }
+  return $created
+}
