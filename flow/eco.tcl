@@ -155,16 +155,12 @@ sta::delays_invalid
 # 0.24 ns gets buffers ahead of it while its outputs keep 0.2 ns of setup slack after the delay.
 # The loop's gates may be delayed here, under that same condition; the survivor banks keep their
 # deliberate delay. The hold repair below follows the new buffers.
-# Where a late end of such a pair is a clock pin behind a stray-pin leaf buffer of its own (the
-# lane 3 broadcast register of r16), the buffer is taken out, and the early registers are then
-# balanced again.
+# A late end behind a stray-pin leaf buffer of its own (the lane 3 broadcast register of r16) is
+# not taken earlier here: taking that buffer out with remove_buffers stopped the ECO inside the
+# incremental global route (GRT-0703, run r18).
 talk_setup
 set talk_buffers [delay_early_registers 0.24 0.1 3 {*u_bank_gate*} extracted eco_talk]
-set ::talk_changed_nets {}
-set leaf_buffers_out [bypass_late_leaf_buffers 0.24 0.1]
-incr talk_buffers [delay_early_registers 0.24 0.1 2 {*u_bank_gate*} extracted eco_talk]
-puts "ECO: $talk_buffers clock buffers ahead of early registers that talk, $leaf_buffers_out leaf buffers\
-  taken out ahead of late ones"
+puts "ECO: $talk_buffers clock buffers ahead of early registers that talk"
 
 # No buffering for slews here: the nets that a new buffer makes have no extracted parasitics, so the
 # repair saw them without wire. In the first full ECO of r09 it put an sg13g2_buf_1 on a lane's
@@ -206,7 +202,7 @@ foreach inst [$block getInsts] {
 check_placement -verbose
 puts "ECO: [llength $touched] new or resized cells"
 
-# The wires of every net on a touched cell are laid again,
+# The wires of every net on a touched cell are laid again
 set nets {}
 foreach inst $touched {
   foreach iterm [$inst getITerms] {
@@ -214,16 +210,6 @@ foreach inst $touched {
     if {$net ne "NULL" && ![$net isSpecial] && $net ni $nets} {
       lappend nets $net
     }
-  }
-}
-# and the nets that a leaf buffer taken out has left to its register
-foreach net_name $::talk_changed_nets {
-  set net [$block findNet $net_name]
-  if {$net eq "NULL"} {
-    error "net $net_name, left by a leaf buffer taken out, not found"
-  }
-  if {$net ni $nets} {
-    lappend nets $net
   }
 }
 foreach net $nets {
