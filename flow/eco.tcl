@@ -100,14 +100,17 @@ foreach line [split [read [open $electrical_report]] \n] {
     set master [get_property $cell ref_name]
     set stronger [strongest_variant $master]
     if {$name in $sized} continue
+    set db_net [sta::sta_to_db_net [get_nets -of_objects $driver]]
     if {$stronger ne ""} {
       replace_cell $cell $stronger
       lappend sized $name
-    } elseif {[string match sg13g2_dlygate* $master]} {
-      # A hold delay cell has no stronger variant (sg13g2_dlygate4sd3_1 allows 0.3 pF). In the strap
-      # experiment three of them drove list-macro inputs round list macro C1 with up to 337.5 fF
-      # at sign-off. A buffer beside the delay cell takes over the long net, and the delay cell
-      # keeps its delay into a short one.
+    } elseif {$slack < 0 && [string match sg13g2_* $master] && [$db_net getSigType] ne "CLOCK"} {
+      # A cell with no stronger variant gets a buffer beside it that takes over the long net, and
+      # the cell keeps a short one, where a pin is over its limit. Hold delay cells: in the strap
+      # experiment three sg13g2_dlygate4sd3_1 (0.3 pF allowed) drove list-macro inputs round list
+      # macro C1 with up to 337.5 fF at sign-off. Logic cells: in r18 the list writer's
+      # sg13g2_nand3_1 _1781_, placed in the channel under C1 with both its loads north of C1,
+      # drove 0.193 pF round the macro at 2.6 ns of slew (limit 2.507 ns).
       buffer_beside_driver $driver eco_load
       lappend sized $name
       incr buffered
@@ -115,7 +118,7 @@ foreach line [split [read [open $electrical_report]] \n] {
   }
 }
 puts "ECO: $near_limit pins over or within [expr {round($electrical_margin * 100)}]% of their slew or load limit,\
-  [llength $sized] drivers sized up or buffered ($buffered delay cells buffered)"
+  [llength $sized] drivers sized up or buffered ($buffered buffered, having no stronger variant)"
 sta::delays_invalid
 
 # Weak drivers of long nets on failing setup paths. A cell with no stronger variant cannot be sized
@@ -155,12 +158,16 @@ sta::delays_invalid
 # 0.24 ns gets buffers ahead of it while its outputs keep 0.2 ns of setup slack after the delay.
 # The loop's gates may be delayed here, under that same condition; the survivor banks keep their
 # deliberate delay. The hold repair below follows the new buffers.
-# A late end behind a stray-pin leaf buffer of its own (the lane 3 broadcast register of r16) is
-# not taken earlier here: taking that buffer out with remove_buffers stopped the ECO inside the
-# incremental global route (GRT-0703, run r18).
+# A late end behind a stray-pin leaf buffer of its own (the lane 3 broadcast register of r16 and
+# r18) moves to that buffer's input net, and the early registers are then balanced again.
 talk_setup
 set talk_buffers [delay_early_registers 0.24 0.1 3 {*u_bank_gate*} extracted eco_talk]
-puts "ECO: $talk_buffers clock buffers ahead of early registers that talk"
+set ::talk_loose_buffers {}
+set ::talk_changed_nets {}
+set moved_pins [move_late_pins_off_leaf_buffers 0.24 0.1]
+incr talk_buffers [delay_early_registers 0.24 0.1 2 {*u_bank_gate*} extracted eco_talk]
+puts "ECO: $talk_buffers clock buffers ahead of early registers that talk, $moved_pins late clock pins\
+  moved off their leaf buffers"
 
 # No buffering for slews here: the nets that a new buffer makes have no extracted parasitics, so the
 # repair saw them without wire. In the first full ECO of r09 it put an sg13g2_buf_1 on a lane's
@@ -212,6 +219,16 @@ foreach inst $touched {
     }
   }
 }
+# and the clock nets that a late pin moved to
+foreach net_name $::talk_changed_nets {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    error "clock net $net_name, which a late pin moved to, not found"
+  }
+  if {$net ni $nets} {
+    lappend nets $net
+  }
+}
 foreach net $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -220,6 +237,7 @@ foreach net $nets {
 }
 puts "ECO: [llength $nets] nets routed again"
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/8_2_eco_congestion.rpt
+puts "ECO: [delete_loose_buffers] leaf buffers left without connections deleted"
 macro_keepout_destroy
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set route_arguments [list -output_drc $build_dir/reports/8_2_eco_drc.rpt -drc_report_iter_step 5 -verbose 1]

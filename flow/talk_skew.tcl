@@ -323,3 +323,83 @@ proc delay_early_registers {limit step rounds fixed parasitics prefix} {
   return $talk_buffers
 }
 
+
+
+# Late clock pins behind a leaf buffer of their own, on a routed database
+# The tree stage gives a clock pin that lies away from its cluster a leaf buffer, which clocks it
+# about 0.1 ns after its neighbours. In r16 and r18 one such register, lane 3's broadcast register
+# level_diagonal[7], stayed 0.35 ns after lane 3's E2 registers that it feeds once routed, and
+# those E2 registers could not be delayed without costing their two-cycle paths to S1 setup slack.
+# Where a late end of a pair over the limit is a register or SRAM clock pin alone behind such a
+# buffer, the pin moves to the buffer's input net, which keeps its fanout, and the buffer's input is
+# disconnected. The input net gets a placement estimate; if the pin's slew then exceeds max_slew,
+# the connections are put back. Inside the ECO's incremental global route only pins move:
+# remove_buffers there stopped the stage (GRT-0703, r18). The buffers left without connections
+# and their output nets are listed in ::talk_loose_buffers, for delete_loose_buffers once the
+# incremental route has ended, and the input nets in ::talk_changed_nets, to be routed again.
+# Returns the number of pins moved.
+proc move_late_pins_off_leaf_buffers {limit max_slew} {
+  set block [ord::get_db_block]
+  measure_talk
+  set late {}
+  foreach {excess pin other} [talk_pairs_over $limit] {
+    dict set late $other 1
+  }
+  set moved 0
+  foreach pin_name [dict keys $late] {
+    set iterm [$block findITerm $pin_name]
+    set below [$iterm getNet]
+    set driver [$below getFirstOutput]
+    if {$driver eq "NULL" || [llength [input_pins $below]] != 1} continue
+    set buffer [$driver getInst]
+    set master [[$buffer getMaster] getName]
+    if {![string match clock_leaf* [file tail [$buffer getName]]] || ![string match sg13g2_buf_* $master]} continue
+    set buffer_input [$buffer findITerm A]
+    set above [$buffer_input getNet]
+    set pin [get_pins $pin_name]
+    set above_net [get_nets [$above getName]]
+    set below_net [get_nets [$below getName]]
+    set input_pin [get_pins [$buffer_input getName]]
+    disconnect_pin $below_net $pin
+    connect_pin $above_net $pin
+    disconnect_pin $above_net $input_pin
+    est::estimate_parasitic_net $above_net
+    sta::delays_invalid
+    set slew [get_property $pin slew_max]
+    if {$slew > $max_slew} {
+      connect_pin $above_net $input_pin
+      disconnect_pin $above_net $pin
+      connect_pin $below_net $pin
+      est::estimate_parasitic_net $above_net
+      est::estimate_parasitic_net $below_net
+      sta::delays_invalid
+      puts [format "leaf buffer ahead of %s kept: %.3f ns of slew without it" $pin_name $slew]
+      continue
+    }
+    lappend ::talk_loose_buffers [$buffer getName] [$below getName]
+    lappend ::talk_changed_nets [$above getName]
+    incr moved
+    puts [format "%s moved off its leaf buffer: %.3f ns of slew at its clock pin" $pin_name $slew]
+  }
+  return $moved
+}
+
+# The leaf buffers that move_late_pins_off_leaf_buffers left without connections, and their nets
+proc delete_loose_buffers {} {
+  set block [ord::get_db_block]
+  foreach {buffer_name net_name} $::talk_loose_buffers {
+    set buffer [$block findInst $buffer_name]
+    set net [$block findNet $net_name]
+    if {$buffer eq "NULL" || $net eq "NULL"} {
+      error "loose leaf buffer $buffer_name or its net $net_name not found"
+    }
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm getNet] ne "NULL" && [$iterm getNet] ne $net && ![[$iterm getNet] isSpecial]} {
+        error "leaf buffer $buffer_name still drives or loads [[$iterm getNet] getName]"
+      }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+  }
+  return [expr {[llength $::talk_loose_buffers] / 2}]
+}
