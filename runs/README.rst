@@ -247,3 +247,18 @@ from the kit's deck where the row says so. ``signoff.csv`` holds the main figure
      - 0
      - 1 router violation left after the detailed route, the antenna stage's and the ECO's routes and their second sessions; no final layout
      - as r15
+   * - `r18 <r18_eco_talking_skew.rst>`_
+     - 9fa0b71 from the tree on, r17's stages before it; the ECO again with 15030f9, then with
+       e0fcdd9 (6 and 8 threads)
+     - tree to ECO (8 threads); the ECO of 9fa0b71 stopped (GRT-0703), those of 15030f9 and e0fcdd9
+       routed clean in their second sessions; finish, own clock report, sign-off's slack, clock,
+       electrical, power, IR and placement items
+     - -0.317 (sign-off, 15030f9's ECO, 16 endpoints), -0.360 (sign-off, e0fcdd9's ECO, 27
+       endpoints); -0.532 on the global routes
+     - -1.598 and -2.177; -142.3 on the global routes
+     - +0.028 (sign-off, both)
+     - 0
+     - detailed route 0 in 6 iterations; antenna and ECO routes 0 in their second sessions; capture
+       pins over the talking-skew limit 8 (15030f9) and 0 (e0fcdd9; r17: 275); electrical: 10 pins
+       over (15030f9), pass (e0fcdd9)
+     - as r17

@@ -23,20 +23,33 @@ electrical), and `make signoff` exits with an error because the own clock report
 the slow corner (12 of 17,105 endpoints, all in the loop's E1 and S2 stages and the banks behind
 them; r12: -1.499 ns at 419), and two list-macro input pins are 35 ps over their slew limit at the
 slow corner. The own clock report fails on talking skew (275 capture pins over 0.3 ns, the widest
-1.968 ns at the list writer). Each is a row in `signoff/pending`. Hold at every corner and mode,
+1.968 ns at the list writer). Each was a row in release 1.1's `signoff/pending`. Hold at every corner and mode,
 clock-pin slew, DRC, LVS, routing, antennas, IR drop, power and every other check pass.
 `signoff run --release` on r17 gives `SIGNOFF FAIL` (27 passed; failed: slack, electrical), since
 the release bars allow nothing open. The release commit and tag are given under Release
 below.
 
-**Since release 1.1** (commits after tag `v1.1`, not through `make signoff`): the tree stage keeps
-each clock cell on its side of the SRAM macros when it legalizes (`flow/macro_side.tcl`, run r16).
-On r15's stitched database at 6 threads it took the list writer's clock gates out of the channel
-under list macro C1. At global route, 236 capture pins were over the talking-skew limit instead of
-398, the widest pair 0.463 ns instead of 1.709 ns, and setup -0.495 ns instead of -0.544 ns. After
-the ECO, 176 pins were over, the widest 0.417 ns, and setup -0.367 ns. r16's route kept one Metal5
-short that no second session cleared, so no layout with this change has been signed off. The
-figures below are release 1.1's.
+**Since release 1.1** (commits after tag `v1.1`; no `make signoff` has run them, so the block's
+figures below are still release 1.1's):
+- The tree stage keeps each clock cell on its side of the SRAM macros when it legalizes
+  (`flow/macro_side.tcl`, run r16). At global route it took the capture pins over the
+  talking-skew limit from 398 to 236 and the widest pair from 1.709 to 0.463 ns.
+- Run r18 (`runs/r18_eco_talking_skew.rst`; the flow from the tree on, 8 threads, on r17's stitched
+  database): Metal5 is closed over each SRAM between an edge and the strap pair beside it, where
+  r16's one Metal5 short lay, and the detailed route came out with 0 violations. A route left with
+  violations now gets a second session in every routing stage; r18's antenna and ECO routes needed
+  and passed theirs. The ECO sizes up the drivers of pins within 10% of a slew or load limit (the two
+  list-macro `A_DIN[50]` pins of r17 then pass) and balances registers that talk on the extracted
+  routes: 8 capture pins were left over 0.3 ns after it, against r17's 275. Setup read -0.317 ns at
+  sign-off's slow corner on r18's final database (16 endpoints), and two nets were over the slew
+  limit there, each from a cell with no stronger variant.
+- The ECO also puts a buffer beside a driver with no stronger variant whose pin is over a limit,
+  and moves a late clock pin off a stray-pin leaf buffer of its own (commit e0fcdd9). Run on r18's
+  antenna database at 8 threads, then finished: the own clock report passes (0 of 8,368 capture
+  pins over 0.3 ns, the widest pair 0.264 ns), and sign-off's electrical, clock, power, IR and
+  placement items pass; setup is open at -0.360 ns (27 endpoints, TNS -2.18 ns, hold +0.028 ns).
+  This is a layout stitched from r18's stages and a separate ECO, not a `make signoff` run; the
+  next release run is the full command on this flow.
 
 ## Targets and results
 
@@ -103,22 +116,25 @@ Closed:
   sources at the chip's TopMetal2 crossings, the clock figures, the layout's pins against the pin
   order file, and the Liberty models against the block's own port timing.
 
-Open (each failing sign-off item of r17 is in `signoff/pending` with its figure, its attempts and
-what limits it, and so is the own clock report's failure):
+Open (release 1.1 as r17 left it; `signoff/pending` on this commit holds the setup row alone, since
+the current flow treats the other two items, as run r18 shows on a layout that no `make signoff`
+has built yet):
 - Setup at the slow corner, -0.368 ns in r17 (12 of 17,105 endpoints; r12: -1.499 ns at 419). Every
   failing endpoint is in the level loop's E1 and S2 stages or the banks behind S2. The loop's four
   stages read -1.420 ns together after placement, -1.430 ns after the tree, -2.046 ns on the global
   routes and -0.582 ns at sign-off, the best figure so far. What limits it: the E1 and S2 paths
   carry 7.7 to 7.8 ns of cells and 0.6 ns of derate each, and the clock tree loses slack from the
-  tree stage to the routes that the tree stage does not see (run r16 shows one cause).
-- Two list-macro input pins (`A_DIN[50]` of both) at 0.631 ns of slew at the slow corner, against
-  0.595 ns. The ECO's edits or route pushed them over, and the flow has no electrical repair after
-  its last route.
+  tree stage to the routes that the tree stage does not see (run r16 shows one cause). On r18's
+  layout with the current ECO: -0.360 ns at 27 endpoints.
+- Two list-macro input pins (`A_DIN[50]` of both) at 0.631 ns of slew at the slow corner in r17,
+  against 0.595 ns. The ECO now sizes drivers within 10% of a limit and buffers those with no
+  stronger variant; on r18's layout sign-off's electrical items pass.
 - Registers that talk must see at most 0.3 ns of clock skew at the slow corner (own clock report):
-  275 capture pins are over on r17's final database, the widest 1.968 ns at the list writer, whose
-  info gates the tree builder left over list macro C1 and the legaliser moved into the channel below
-  it. After the tree no pin was over (r14); the skew grows from the tree stage's straight-line
-  estimate to the routes.
+  275 capture pins are over on r17's final database, the widest 1.968 ns at the list writer. The
+  tree stage now keeps clock cells on their side of the macros, and the ECO balances registers that
+  talk on the extracted routes; on r18's layout no pin is over (widest 0.264 ns).
+- A release of the current flow: one `make signoff` from an empty build folder, then the release
+  steps. Not run yet.
 - The placed design reads 49.6% utilization at the fixed 2850 x 1900 um outline, 2.4 points under
   the 52% target (the floorplan check allows three under and one over).
 
