@@ -152,8 +152,8 @@ on the stitched database, `make scan-sim`, `make formal` (the short proofs) and 
 flow and the checks on its database form one lane, and the model and function checks and the proofs
 and four-state run go in two lanes beside it. Each step writes its log to `build/ci/`. The run ends
 with a summary of every step and the last lines of each failed step's log, prints
-`N passed, M failed` and exits non-zero on any failure. A run on a clean clone of commit f30d749 took
-14.3 minutes on 15 cores (9 passed, 0 failed), with the flow lane the longest.
+`N passed, M failed` and exits non-zero on any failure. A run on a clean clone of commit ac423a0 took
+15.0 minutes on 15 cores (9 passed, 0 failed), with the flow lane the longest.
 
 `make signoff` builds everything from the sources to GDS (stages `cts`, `groute`, `route`,
 `antenna`, `eco` and `finish` after `stitch`), then runs the own checks (floorplan and scan targets,
