@@ -153,7 +153,9 @@ A ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` of 15030f9 in a fresh clone 
 folder (r19) ran from 23:31 UTC beside r18's ECO. Its tree and global-route stages repeated r18's to
 the last digit (the global-route log is the same, line for line, apart from times). Since r18 then
 showed the two slew misses and the eight capture pins, which the pending list of 15030f9 does not
-hold, r19 was stopped in its detailed route at 00:38 UTC and is not a release.
+hold, r19 was stopped in its detailed route at 00:38 UTC and is not a release. An earlier start of
+the same command on 9fa0b71 (22:41 UTC) had been stopped in its global route at 23:31 UTC, once
+r18's ECO had stopped with ``GRT-0703``, since its ECO would have stopped the same way.
 
 Tree stage: late pins off their leaf buffers (not kept)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
