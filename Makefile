@@ -447,3 +447,14 @@ check-liberty: $(HANDOFF_VIEWS)
 	  --db $(BUILD)/9_final.odb --sdc $(HANDOFF)/greenshank_eq_func_$(corner).sdc \
 	  --spef $(HANDOFF)/greenshank_eq_$(corner).spef --work $(HANDOFF)/check || failed=1;) \
 	exit $$failed
+
+# Each hand-off SDC against the block's own SDC of its mode, on the flat routed block at the SDC's
+# corner: every signal port's setup and hold slack within 1 ps under both
+.PHONY: check-handoff-sdc
+check-handoff-sdc: $(HANDOFF_VIEWS)
+	@failed=0; \
+	$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),python3 scripts/check_handoff_sdc.py \
+	  --corner $(corner) --mode $(mode) --block-sdc constraints/greenshank_eq.$(mode).sdc \
+	  --handoff-sdc $(HANDOFF)/greenshank_eq_$(mode)_$(corner).sdc --spef $(HANDOFF)/greenshank_eq_$(corner).spef \
+	  --db $(BUILD)/9_final.odb --work $(HANDOFF)/check_sdc || failed=1;)) \
+	exit $$failed
