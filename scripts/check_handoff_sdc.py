@@ -5,9 +5,9 @@ corner, every signal port must get the same setup and hold slack under both."""
 import argparse
 import math
 import os
-import subprocess
-import sys
 from pathlib import Path
+
+from port_slack_table import fail, read_slacks, run, verdict
 
 # The hand-off SDC writes each port delay with the reference register's clock arrival added, to
 # four decimals (flow/handoff_sdc.tcl), so the two may differ by 0.05 ps from rounding. Anything
@@ -17,42 +17,15 @@ TOLERANCE_NS = 0.001
 SCRIPTS = Path(__file__).resolve().parent
 
 
-def fail(message):
-    print(f"FAIL {message}")
-    sys.exit(1)
-
-
-def read_slacks(path):
-    if not path.is_file():
-        fail(f"no slack table {path}")
-    slacks = {}
-    for number, line in enumerate(path.read_text().splitlines(), 1):
-        fields = line.split()
-        try:
-            port, setup, hold = fields
-            slacks[port] = (float(setup), float(hold))
-        except ValueError:
-            fail(f"{path}:{number}: unparsed line {line!r}")
-    if not slacks:
-        fail(f"empty slack table {path}")
-    return slacks
-
-
 def port_slacks(arguments, sdc, undrive, name, work):
     out = work / f"{name}.slacks"
-    log = work / f"{name}.log"
     if out.exists():
         out.unlink()
     environment = dict(os.environ, CHECK_CORNER=arguments.corner, CHECK_DB=str(arguments.db),
                        CHECK_SPEF=str(arguments.spef), CHECK_SDC=str(sdc), CHECK_UNDRIVE=undrive,
-                       CHECK_DIR=str(work), CHECK_OUT=str(out))
-    threads = environment.get("THREADS", "2")
-    with open(log, "w") as output:
-        status = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", "-threads", threads,
-                                 str(SCRIPTS / "check_handoff_sdc_ports.tcl")],
-                                env=environment, stdout=output, stderr=subprocess.STDOUT).returncode
-    if status != 0:
-        fail(f"openroad stopped with status {status}, see {log}")
+                       CHECK_UNREAD_UNTIMED="0", CHECK_DIR=str(work), CHECK_OUT=str(out))
+    run(["openroad", "-no_init", "-no_splash", "-exit", "-threads", environment.get("THREADS", "2"),
+         str(SCRIPTS / "flat_port_slacks.tcl")], environment, work / f"{name}.log")
     return read_slacks(out)
 
 
@@ -110,11 +83,7 @@ def main():
           f"{' at ' + worst[1] if worst[1] else ''}; {untimed} untimed under both")
     if compared == 0:
         problems.append("no port figure was compared")
-    for problem in problems[:20]:
-        print(f"  {problem}")
-    if problems:
-        fail(f"{label}: {len(problems)} port figures outside {TOLERANCE_NS * 1000:.0f} ps or missing")
-    print(f"PASS {label}")
+    verdict(label, problems, TOLERANCE_NS)
 
 
 if __name__ == "__main__":

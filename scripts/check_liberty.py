@@ -5,9 +5,9 @@ import argparse
 import math
 import os
 import re
-import subprocess
-import sys
 from pathlib import Path
+
+from port_slack_table import fail, read_slacks, run, verdict
 
 # A port's setup or hold slack through the models may differ from the flat one by at most this.
 # The models' output arcs are tables over load, read between index points, their constraints are
@@ -24,14 +24,10 @@ RESET_PORTS = {"rst_n", "presetn"}
 SUPPLY_PORTS = {"VDD", "VSS"}
 
 SCRIPTS = Path(__file__).resolve().parent
+FUNC_SDC = SCRIPTS.parent / "constraints" / "greenshank_eq.func.sdc"
 PIN = re.compile(r'^\s*pin\s*\("([^"]+)"\)\s*\{')
 DIRECTION = re.compile(r"^\s*direction\s*:\s*(\w+)\s*;")
 CELL = re.compile(r'^\s*cell\s*\("([^"]+)"\)\s*\{')
-
-
-def fail(message):
-    print(f"FAIL {message}")
-    sys.exit(1)
 
 
 def write_wrapper(model, path):
@@ -79,25 +75,6 @@ def write_wrapper(model, path):
     path.write_text("\n".join(lines) + "\n")
 
 
-def run(command, environment, log):
-    with open(log, "w") as output:
-        status = subprocess.run(command, env=environment, stdout=output, stderr=subprocess.STDOUT).returncode
-    if status != 0:
-        fail(f"{' '.join(command[:1])} stopped with status {status}, see {log}")
-
-
-def read_slacks(path):
-    if not path.is_file():
-        fail(f"no slack table {path}")
-    slacks = {}
-    for line in path.read_text().splitlines():
-        port, setup, hold = line.split()
-        slacks[port] = (float(setup), float(hold))
-    if not slacks:
-        fail(f"empty slack table {path}")
-    return slacks
-
-
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--corner", required=True, choices=["slow", "fast"])
@@ -130,9 +107,11 @@ def main():
     environment["CHECK_OUT"] = str(work / "model.slacks")
     run(["sta", "-no_init", "-no_splash", "-exit", str(SCRIPTS / "check_liberty_model.tcl")],
         environment, work / "model.log")
-    environment["CHECK_OUT"] = str(work / "flat.slacks")
+    # The flat block under its own func constraints, reference registers and all
+    environment.update(CHECK_OUT=str(work / "flat.slacks"), CHECK_SDC=str(FUNC_SDC), CHECK_UNDRIVE="1",
+                       CHECK_UNREAD_UNTIMED="1")
     run(["openroad", "-no_init", "-no_splash", "-exit", "-threads", threads,
-         str(SCRIPTS / "check_liberty_flat.tcl")], environment, work / "flat.log")
+         str(SCRIPTS / "flat_port_slacks.tcl")], environment, work / "flat.log")
 
     model = read_slacks(work / "model.slacks")
     flat = read_slacks(work / "flat.slacks")
@@ -183,11 +162,7 @@ def main():
     print(f"  not compared: {'; '.join(resets)}")
     if compared["setup"] == 0 or compared["hold"] == 0:
         problems.append("no port was compared")
-    for problem in problems[:20]:
-        print(f"  {problem}")
-    if problems:
-        fail(f"{arguments.corner}: {len(problems)} port figures outside {TOLERANCE_NS * 1000:.0f} ps or missing")
-    print(f"PASS {arguments.corner}")
+    verdict(arguments.corner, problems, TOLERANCE_NS)
 
 
 if __name__ == "__main__":

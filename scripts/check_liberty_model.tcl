@@ -1,5 +1,7 @@
 # Port slacks of the block's Liberty model in a wrapper, for scripts/check_liberty.py
 
+source [file join [file dirname [info script]] port_slacks.tcl]
+
 read_liberty -max $::env(CHECK_MODEL)
 read_liberty -min $::env(CHECK_MIN_MODEL)
 read_verilog $::env(CHECK_WRAPPER)
@@ -10,20 +12,5 @@ read_sdc $::env(CHECK_SDC)
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
 
-set clock_ports {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    lappend clock_ports [get_full_name $source]
-  }
-}
-
-set out [open $::env(CHECK_OUT) w]
-foreach port [concat [all_inputs] [all_outputs]] {
-  set name [get_full_name $port]
-  if {$name in $clock_ports} {
-    continue
-  }
-  puts $out "$name [get_property $port slack_max] [get_property $port slack_min]"
-}
-close $out
+write_port_slacks $::env(CHECK_OUT)
 puts "model port slacks written to $::env(CHECK_OUT)"
