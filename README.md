@@ -167,14 +167,18 @@ stamp, so any target that depends on a database, `make pin-tables` too, redoes e
 is run in a build with another `THREADS`.
 
 Checks that are seen to fail on a bad input: `make formal-mutants` (each proof on a mutated copy of
-the RTL), `make xcheck-mutant` (a control register without its reset) and `make check-pin-order-swap`
-(two pins exchanged in a copy of the pin order file).
+the RTL), `make xcheck-mutant` (a control register without its reset) `make check-pin-order-swap`
+(two pins exchanged in a copy of the pin order file), `make check-liberty` (the slow model given at
+the fast corner) and `make check-handoff-sdc` (a copy of the `func` SDC at the slow corner with
+`lvl_data`'s maximum input delay 5 ps short, run by hand on run r17's build).
 
 `make pin-tables PIN_RUN=rNN PIN_COMMIT=HASH` writes the pin tables of the integration notes from the
 final database of that run.
 
-`make handoff` writes the hand-off views to `build/handoff/` from the final database, and
-`make check-liberty` compares each Liberty model with the block's own port timing at its corner.
+`make handoff` writes the hand-off views to `build/handoff/` from the final database,
+`make check-liberty` compares each Liberty model with the block's own port timing at its corner,
+and `make check-handoff-sdc` holds each hand-off SDC to the block's own SDC of its mode (every
+signal port's setup and hold slack on the flat routed block within 1 ps).
 `make unit-picture` draws the placement with each unit in a colour of its own.
 
 ## Tools
