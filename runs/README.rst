@@ -3,7 +3,7 @@ Runs
 
 Each row is one run that decided something. Slack is setup at the slow corner in ``func`` with ideal
 clocks unless the row says otherwise. Overflow and DRC come from global and detailed routing, and
-from the kit's deck where the row says so. ``signoff.csv`` holds the main figures of r17 as
+from the kit's deck where the row says so. ``signoff.csv`` holds the main figures of r20 as
 ``signoff run --record`` wrote them in its ``make signoff``, for the command's ``record`` check.
 
 .. list-table::
@@ -262,3 +262,14 @@ from the kit's deck where the row says so. ``signoff.csv`` holds the main figure
        pins over the talking-skew limit 8 (15030f9) and 0 (e0fcdd9; r17: 275); electrical: 10 pins
        over (15030f9), pass (e0fcdd9)
      - as r17
+   * - `r20 <r20_release_1_1_1.rst>`_
+     - 907ac81, from an empty build folder (release 1.1.1)
+     - ``make signoff`` (8 threads), then ``make check-handoff-sdc`` and ``signoff run --release``
+     - -0.360 (sign-off, 27 endpoints); -0.376 after the tree, -0.532 on the global routes
+     - -2.177; -142.3 on the global routes
+     - +0.028 (sign-off)
+     - 0
+     - detailed route 0 in 6 iterations; antenna and ECO routes 0 in their second sessions; DRC
+       0 markers, LVS 11 of 11; own checks all pass (0 capture pins over the talking-skew limit);
+       ``SIGNOFF OPEN`` on setup only
+     - 112,426 logic cells; 49.6% at stitching, 52.6% final

@@ -358,3 +358,56 @@ balance, which left the loop unchanged). The global routes read the loop 0.175 n
 From the global routes to sign-off the loop gains 1.46 ns (r11: 1.50 ns over five stages). At
 sign-off E1 and S2 hold the whole miss; the worst E1 path has 7.77 ns of cells, 0.14 ns of net
 delay and 0.61 ns of derate, with a 740 um wire from a lane-4 buffer to its register.
+
+Release run r20
+---------------
+
+The same RTL on the databases of run r20 (release 1.1.1), read with ``scripts/stage_table.tcl`` of
+commit 7f24cbf (unchanged since e2a71ff) called directly at 4 threads in r20's build. The
+placement and tree columns equal r17's to the last digit (the same stages at the same thread
+count); the global-route and sign-off columns follow r20's routing stages and ECO.
+
+.. list-table:: Worst slack (ns), failing endpoints in parentheses
+   :header-rows: 1
+
+   * - stage
+     - placement, ideal clocks
+     - tree stage
+     - global route
+     - sign-off
+   * - E1
+     - -0.249 (4)
+     - -0.376 (14)
+     - -0.488 (40)
+     - -0.154 (3)
+   * - E2
+     - -0.227 (52)
+     - -0.374 (195)
+     - -0.532 (511)
+     - 0.157 (0)
+   * - S1 (E2 to S1, two cycles)
+     - -0.610 (99)
+     - -0.360 (61)
+     - -0.464 (232)
+     - -0.288 (2)
+   * - S2
+     - -0.334 (14)
+     - -0.320 (39)
+     - -0.468 (43)
+     - -0.360 (4)
+   * - loop sum
+     - -1.420
+     - -1.430
+     - -1.951
+     - -0.645
+   * - survivor banks' input
+     - -0.431 (332)
+     - 0.024 (0)
+     - -0.270 (10)
+     - -0.213 (18)
+
+The global routes read the loop 0.095 ns better than r17's (the tree keeps clock cells on their
+side of the macros since r16). From the global routes to sign-off the loop gains 1.31 ns, against
+1.46 ns in r17: at sign-off E1 is 0.214 ns better than in r17, and S1 0.316 ns and S2 0.094 ns
+worse. The ECO's clock buffers for registers that talk (136) and its moved clock pins change the
+launch and capture arrivals of these paths; no run separated their share.

@@ -7,82 +7,64 @@ survivors, and sends five max-log LLRs per symbol to the channel decoder. It als
 front end's 128-bit sample bus across the block in exactly two cycles. The block is hardened flat in
 IHP SG13G2 at 115 MHz with eight SRAM macros.
 
-![Final layout of run r17](runs/r17_routed_layout.png)
+![Final layout of run r20](runs/r20_routed_layout.png)
 
-**Release 1.1** is the block as run r17 built it: one `make signoff THREADS=8
-SIGNOFF_FLAGS=--record` in a fresh clone of commit ce55723 with an empty build folder, from
-synthesis to the sign-off verdict in 139 minutes (`runs/r17_release_1_1.rst`). Run r15, the
-same command on commit e2a71ff, had shown which pending rows had to change; ce55723 renews only
-the pending list. It takes delay out
-of the level loop, whose five stages missed by 2.018 ns together at run r12's sign-off: the E3
+**Release 1.1.1** is the block as run r20 built it: one `make signoff THREADS=8
+SIGNOFF_FLAGS=--record` in a fresh clone of commit 907ac81 with an empty build folder, from
+synthesis to the sign-off verdict in 3 h 58 min (`runs/r20_release_1_1_1.rst`). It is a second
+layout of release 1.1's RTL (frozen at ca8eb84), which takes delay out of the level loop: the E3
 register boundary is gone (E2 to S1 is one two-cycle path, with its constraint, assertion and
-proof), S2 counts ranks as thermometer codes, E1 ends in carry-lookahead adders (RTL frozen again at
-ca8eb84), and the clock tree is built by level. At r17's sign-off the loop's four stages miss by
-0.582 ns together. The block is **not signed off**: the sign-off run ends `SIGNOFF OPEN` (26 passed; open: slack,
-electrical), and `make signoff` exits with an error because the own clock report fails. Setup misses by 0.368 ns at
-the slow corner (12 of 17,105 endpoints, all in the loop's E1 and S2 stages and the banks behind
-them; r12: -1.499 ns at 419), and two list-macro input pins are 35 ps over their slew limit at the
-slow corner. The own clock report fails on talking skew (275 capture pins over 0.3 ns, the widest
-1.968 ns at the list writer). Each was a row in release 1.1's `signoff/pending`. Hold at every corner and mode,
-clock-pin slew, DRC, LVS, routing, antennas, IR drop, power and every other check pass.
-`signoff run --release` on r17 gives `SIGNOFF FAIL` (27 passed; failed: slack, electrical), since
-the release bars allow nothing open. The release commit and tag are given under Release
-below.
+proof), S2 counts ranks as thermometer codes, E1 ends in carry-lookahead adders, and the clock tree
+is built by level. Since release 1.1 (run r17) the tree stage keeps clock cells on their side of
+the SRAM macros, Metal5 is closed over each SRAM between an edge and the strap pair beside it, every
+routing stage gets a second session on violations, and the ECO balances registers that talk on the
+extracted routes, sizes drivers near a slew or load limit and buffers those with no stronger
+variant (runs r16 and r18).
 
-**Since release 1.1** (commits after tag `v1.1`; no `make signoff` has run them, so the block's
-figures below are still release 1.1's):
-- The tree stage keeps each clock cell on its side of the SRAM macros when it legalizes
-  (`flow/macro_side.tcl`, run r16). At global route it took the capture pins over the
-  talking-skew limit from 398 to 236 and the widest pair from 1.709 to 0.463 ns.
-- Run r18 (`runs/r18_eco_talking_skew.rst`; the flow from the tree on, 8 threads, on r17's stitched
-  database): Metal5 is closed over each SRAM between an edge and the strap pair beside it, where
-  r16's one Metal5 short lay, and the detailed route came out with 0 violations. A route left with
-  violations now gets a second session in every routing stage; r18's antenna and ECO routes needed
-  and passed theirs. The ECO sizes up the drivers of pins within 10% of a slew or load limit (the two
-  list-macro `A_DIN[50]` pins of r17 then pass) and balances registers that talk on the extracted
-  routes: 8 capture pins were left over 0.3 ns after it, against r17's 275. Setup read -0.317 ns at
-  sign-off's slow corner on r18's final database (16 endpoints), and two nets were over the slew
-  limit there, each from a cell with no stronger variant.
-- The ECO also puts a buffer beside a driver with no stronger variant whose pin is over a limit,
-  and moves a late clock pin off a stray-pin leaf buffer of its own (commit e0fcdd9). Run on r18's
-  antenna database at 8 threads, then finished: the own clock report passes (0 of 8,368 capture
-  pins over 0.3 ns, the widest pair 0.264 ns), and sign-off's electrical, clock, power, IR and
-  placement items pass; setup is open at -0.360 ns (27 endpoints, TNS -2.18 ns, hold +0.028 ns).
-  This is a layout stitched from r18's stages and a separate ECO, not a `make signoff` run; the
-  next release run is the full command on this flow.
+The block is **not signed off**: the sign-off run ends `SIGNOFF OPEN` (27 passed; open: slack).
+Setup misses by 0.360 ns at the slow corner (27 of 17,105 endpoints, TNS -2.18 ns, all in the
+level loop's S1, S2 and E1 stages and the banks behind S2; r17: -0.368 ns at 12; r12: -1.499 ns at
+419). That miss is the one row of `signoff/pending`. Every own check passes and `make signoff` exits
+0: the own clock report passes (no capture pin over the 0.3 ns talking-skew limit; r17: 275), and
+no pin is over a slew, capacitance or fanout limit (r17: two). Hold at every corner and mode,
+clock-pin slew, DRC, LVS, routing, antennas, IR drop, power and every other check pass.
+`signoff run --release` on r20 gives `SIGNOFF FAIL` (28 passed; failed: slack), since the release
+bars allow nothing open.
+The release commit and tag are given under Release below.
 
 ## Targets and results
 
-Figures come from run r17, release 1.1's `make signoff` (commit ce55723, RTL of commit ca8eb84),
+Figures come from run r20, release 1.1.1's `make signoff` (commit 907ac81, RTL of commit ca8eb84),
 unless the row names another run. Records are in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput, cycles per burst | at most 400 | 360 | r17 (`goals`, bench `workload`) |
-| bench runs | all pass | 16 of 16 on the RTL | r17 (`bench`) |
-| coverage, lines and branches | 90% each | 100% and 100% | r17 (`coverage`) |
-| mutants caught | 85% of 30, 70% of 20 control | 28 of 30 (93.3%), 19 of 20 (95%) | r17 (`mutants`) |
-| synthesized cells | planned 110,000, at most 165,000 | 112,426 logic cells as the command counts them, buffers and ties aside (122,339 with them) | r17 (`size`) |
-| setup at slow corner, placed with ideal clocks | within 5% of 8.695 ns (-0.43 ns) | **-0.610 ns** in the loop (E2 to S1), the loop's four stages -1.420 ns together, the banks' input -0.431 ns | r17 (`make stage-table` on the placed database) |
-| setup at slow corner, after the tree (max RC) | | -0.376 ns (TNS -39.8 ns) | r17 (flow) |
-| setup at slow corner, global routes after repair (max RC) | | -0.544 ns (TNS -141.3 ns) | r17 (flow) |
-| setup at slow corner, routed, extracted | 0 | **-0.368 ns** (12 of 17,105 endpoints, TNS -1.2 ns); the ECO's own extraction read -0.368 ns too | r17 (`slack`) |
-| level loop, four stages together at sign-off | 0 or more | **-0.582 ns** (E1 -0.368, E2 +0.024, E2 to S1 +0.028, S2 -0.266) | r17 (`make stage-table`) |
-| hold, every corner and mode | 0 | met: +0.031 ns worst | r17 (`slack`) |
-| clock insertion and skew, `clk` registers, slow / fast | skew about 0.15 ns aimed at | mean 2.876 / 1.288 ns, spread 2.019 / 0.778 ns (the survivor banks' delay of about 0.9 ns is part of it by design) | r17 (clock report and `clocks`) |
-| registers that talk, clock skew at slow | at most 0.3 ns (own clock report) | **275 of 8,368 capture pins over**, widest 1.968 ns | r17 (clock report) |
-| clock-pin slew at typical | at most 150 ps | 38.5 ps | r17 (`clocks`) |
-| slew and capacitance | the libraries' limits | **2 pins over the slew limit at slow** (0.631 ns, limit 0.595 ns, both list macros' `A_DIN[50]`); none at typical or fast, no capacitance or fanout miss | r17 (`electrical`) |
-| global-route overflow | none | 0 gcells | r17 |
-| routing | no violation | 0 (detailed route converged in 7 iterations; the ECO's route 0) | r17 (`routing`) |
-| antennas | none | 0 nets | r17 (`antenna`) |
-| LVS | clean | 11 of 11 items pass | r17 (`lvs`) |
-| DRC | clean | the kit's main deck finds nothing | r17 (`drc`) |
-| utilization (cells and macros over the core) | 52% at placement | 49.6% at scan stitching (the floorplan check allows three points under); 52.5% on the final layout | r17 (floorplan check, `placement`) |
-| die, 3:2 | at most 2850 x 1900 um | 2850 x 1900 um (5.415 mm2) | r17 (`goals`) |
-| scan chains | eight, by domain | 7 x 1177 on `clk`, 1 x 75 on `pclk`; shift simulation passes | r17 (own checks) |
-| static IR drop | at most 3% per rail | 0.28% (3.39 mV) `VDD`, 0.33% (4.02 mV) `VSS`, at 95.95 mW | r17 (`ir`, `power`) |
-| Liberty models against the block | within 20 ps | 10.4 ps worst (slow), 5.0 ps (fast) | r17 (`make check-liberty`) |
+| throughput, cycles per burst | at most 400 | 360 | r20 (`goals`, bench `workload`) |
+| bench runs | all pass | 16 of 16 on the RTL | r20 (`bench`) |
+| coverage, lines and branches | 90% each | 100% and 100% | r20 (`coverage`) |
+| mutants caught | 85% of 30, 70% of 20 control | 28 of 30 (93.3%), 19 of 20 (95%) | r20 (`mutants`) |
+| synthesized cells | planned 110,000, at most 165,000 | 112,426 logic cells as the command counts them, buffers and ties aside (122,339 with them) | r20 (`size`) |
+| setup at slow corner, placed with ideal clocks | within 5% of 8.695 ns (-0.43 ns) | **-0.610 ns** in the loop (E2 to S1), the loop's four stages -1.420 ns together, the banks' input -0.431 ns | r20 (`make stage-table` on the placed database) |
+| setup at slow corner, after the tree (max RC) | | -0.376 ns (TNS -39.8 ns) | r20 (flow) |
+| setup at slow corner, global routes after repair (max RC) | | -0.532 ns (TNS -142.3 ns) | r20 (flow) |
+| setup at slow corner, routed, extracted | 0 | **-0.360 ns** (27 of 17,105 endpoints, TNS -2.18 ns) | r20 (`slack`) |
+| level loop, four stages together at sign-off | 0 or more | **-0.645 ns** (E1 -0.154, E2 +0.157, E2 to S1 -0.288, S2 -0.360) | r20 (`make stage-table`) |
+| hold, every corner and mode | 0 | met: +0.028 ns worst | r20 (`slack`) |
+| clock insertion and skew, `clk` registers, slow / fast | skew about 0.15 ns aimed at | mean 2.854 / 1.275 ns, spread 1.180 / 0.503 ns (the survivor banks' delay of about 0.9 ns is part of it by design) | r20 (clock report and `clocks`) |
+| registers that talk, clock skew at slow | at most 0.3 ns (own clock report) | 0 of 8,368 capture pins over, widest 0.264 ns | r20 (clock report) |
+| clock-pin slew at typical | at most 150 ps | 39.5 ps | r20 (`clocks`) |
+| slew and capacitance | the libraries' limits | no pin over at any corner (worst slew at slow 0.523 ns against 0.595 ns) | r20 (`electrical`) |
+| global-route overflow | none | 0 gcells | r20 |
+| routing | no violation | 0 (detailed route converged in 6 iterations; the antenna and ECO routes 0 in their second sessions) | r20 (`routing`) |
+| antennas | none | 0 nets | r20 (`antenna`) |
+| LVS | clean | 11 of 11 items pass | r20 (`lvs`) |
+| DRC | clean | the kit's main deck finds nothing | r20 (`drc`) |
+| utilization (cells and macros over the core) | 52% at placement | 49.6% at scan stitching (the floorplan check allows three points under); 52.6% on the final layout | r20 (floorplan check, `placement`) |
+| die, 3:2 | at most 2850 x 1900 um | 2850 x 1900 um (5.415 mm2) | r20 (`goals`) |
+| scan chains | eight, by domain | 7 x 1177 on `clk`, 1 x 75 on `pclk`; shift simulation passes | r20 (own checks) |
+| static IR drop | at most 3% per rail | 0.32% (3.90 mV) `VDD`, 0.33% (3.97 mV) `VSS`, at 96.38 mW | r20 (`ir`, `power`) |
+| Liberty models against the block | within 20 ps | 8.3 ps worst (slow), 6.3 ps (fast) | r20 (`make check-liberty`) |
+| hand-off SDC against the block's own SDC | within 1 ps | 0.04 ps worst over both modes and corners | r20 (`make check-handoff-sdc`) |
 
 DRC runs the kit's main rules, as a release of this size does (`extra_rules = false` in the
 sign-off configuration); the extra rules were not run on this layout.
@@ -96,7 +78,7 @@ Closed:
   again for the level loop). On this RTL the bench passes all 16 runs on the locked vectors,
   coverage is 100% of lines and branches, and the bench catches 28 of 30 drawn mutants and 19 of 20
   in control logic. The gate-level runs, equivalence, RTL match, structure and crossings pass on
-  r17's netlists (all in r17's sign-off run).
+  r20's netlists (all in r20's sign-off run).
 - The interface's meeting requests and the reset cases each have a directed scenario or a check in
   the bench.
 - Constraints for the `func` and `shift` modes, with the `pclk` chain's scan ports on `pclk` and the
@@ -106,35 +88,28 @@ Closed:
 - Eight scan chains stitched by location, port buffers on every data, reset and scan port, and a
   shift simulation through each chain.
 - A routed layout with no routing violation, antenna, DRC or LVS fault, hold met everywhere, no
-  clock pin over its slew limit, and the IR drop and power within their limits (r17).
+  pin over a slew, capacitance or fanout limit, no clock pin over its slew limit, no pair of
+  registers that talk over 0.3 ns of clock skew, and the IR drop and power within their limits
+  (r20).
 - Hand-off views (`make handoff`): GDS, LEF abstract, netlist, SPEF, Liberty models at the slow and
-  fast corners and the chip's SDC of each mode, built in r09, r12 and r17.
+  fast corners and the chip's SDC of each mode, built in r09, r12, r17 and r20.
 - Own checks that the sign-off command does not make: proofs (SBY) that every tree register holds in
   the cycle after a stall, that the S1 registers never load in the cycle after the E2 registers, and
   that the pass-through delays by exactly two cycles, a four-state
   Icarus run in which no control output is unknown after reset, no shapes on TopMetal2, the IR
   sources at the chip's TopMetal2 crossings, the clock figures, the layout's pins against the pin
-  order file, and the Liberty models against the block's own port timing.
+  order file, the Liberty models against the block's own port timing, and the hand-off SDC against
+  the block's own SDC.
 
-Open (release 1.1 as r17 left it; `signoff/pending` on this commit holds the setup row alone, since
-the current flow treats the other two items, as run r18 shows on a layout that no `make signoff`
-has built yet):
-- Setup at the slow corner, -0.368 ns in r17 (12 of 17,105 endpoints; r12: -1.499 ns at 419). Every
-  failing endpoint is in the level loop's E1 and S2 stages or the banks behind S2. The loop's four
-  stages read -1.420 ns together after placement, -1.430 ns after the tree, -2.046 ns on the global
-  routes and -0.582 ns at sign-off, the best figure so far. What limits it: the E1 and S2 paths
-  carry 7.7 to 7.8 ns of cells and 0.6 ns of derate each, and the clock tree loses slack from the
-  tree stage to the routes that the tree stage does not see (run r16 shows one cause). On r18's
-  layout with the current ECO: -0.360 ns at 27 endpoints.
-- Two list-macro input pins (`A_DIN[50]` of both) at 0.631 ns of slew at the slow corner in r17,
-  against 0.595 ns. The ECO now sizes drivers within 10% of a limit and buffers those with no
-  stronger variant; on r18's layout sign-off's electrical items pass.
-- Registers that talk must see at most 0.3 ns of clock skew at the slow corner (own clock report):
-  275 capture pins are over on r17's final database, the widest 1.968 ns at the list writer. The
-  tree stage now keeps clock cells on their side of the macros, and the ECO balances registers that
-  talk on the extracted routes; on r18's layout no pin is over (widest 0.264 ns).
-- A release of the current flow: one `make signoff` from an empty build folder, then the release
-  steps. Not run yet.
+Open (release 1.1.1, run r20; `signoff/pending` holds the setup row alone):
+- Setup at the slow corner, -0.360 ns in r20 (27 of 17,105 endpoints, TNS -2.18 ns; r17: -0.368 ns
+  at 12; r12: -1.499 ns at 419). Every failing endpoint is in the level loop's S1, S2 and E1 stages
+  or the banks behind S2. The loop's four stages read -1.420 ns together after placement, -1.430 ns
+  after the tree, -1.951 ns on the global routes and -0.645 ns at sign-off (r17: -0.582 ns, the best
+  so far). What limits it: the loop's cells and derate (S1 16.3 ns of cells and 1.0 ns of derate over
+  its two cycles, E1 and S2 7.6 ns and 0.6 ns each), with each worst path's launch clock 0.16 to
+  0.30 ns after its capture clock. Since r17 the slack moved from E1 to S1 and S2; no run separated
+  the share of the ECO's talking-skew buffers in that move.
 - The placed design reads 49.6% utilization at the fixed 2850 x 1900 um outline, 2.4 points under
   the 52% target (the floorplan check allows three under and one over).
 
@@ -162,7 +137,7 @@ against the block, which builds the hand-off views), writes the IR sources from 
 `signoff run signoff/greenshank_eq.toml` in full (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`
 from that run). Each stage saves a database in `build/flow/`, and
 a stage is redone when the content of its inputs changes. `THREADS` (default 8) is pinned in every
-stage so runs repeat exactly (r17 repeated r15 to the last digit). It is part of every stage's
+stage so runs repeat exactly (r17 repeated r15 to the last digit, and r20 repeated r18's stages from the tree to the ECO). It is part of every stage's
 stamp, so any target that depends on a database, `make pin-tables` too, redoes every stage when it
 is run in a build with another `THREADS`.
 
@@ -207,6 +182,15 @@ signal port's setup and hold slack on the flat routed block within 1 ps).
 | `runs/` | run table and records |
 
 ## Release
+
+Release 1.1.1 is the commit tagged `v1.1.1`: the flow, constraints, RTL and
+sign-off configuration of commit 907ac81, from which run r20's `make signoff` ran in a fresh clone
+with an empty build folder, with the pending row's text renewed to r20's figures (its key
+unchanged), the own checks' scripts of commit 7f24cbf (`make check-handoff-sdc` added, and the
+Liberty check's scripts shared with it; no stage reads them), that run's records, this README and
+the integration notes updated to r20. It is release 1.1's RTL in a new layout, and it replaces
+release 1.1's layout. The block is not signed off at 1.1.1; what is open is listed above and in
+`signoff/pending`.
 
 Release 1.1 is commit 225a825 (tag `v1.1`): the flow, constraints, RTL, sign-off configuration and
 pending list of commit ce55723, from which run r17's `make signoff` ran in a fresh clone with an
