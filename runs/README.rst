@@ -3,7 +3,7 @@ Runs
 
 Each row is one run that decided something. Slack is setup at the slow corner in ``func`` with ideal
 clocks unless the row says otherwise. Overflow and DRC come from global and detailed routing, and
-from the kit's deck where the row says so. ``signoff.csv`` holds the main figures of r20 as
+from the kit's deck where the row says so. ``signoff.csv`` holds the main figures of r22 as
 ``signoff run --record`` wrote them in its ``make signoff``, for the command's ``record`` check.
 
 .. list-table::
@@ -295,3 +295,16 @@ from the kit's deck where the row says so. ``signoff.csv`` holds the main figure
      - detailed route 0; antenna and ECO routes 0 in their first sessions; clock report fails
        (loop skew 0.495 ns, 162 capture pins over the talking-skew limit)
      - as r20 up to stitching
+   * - `r22 <r22_release_1_2.rst>`_
+     - b0cd6ca, from an empty build folder (release 1.2)
+     - ``make signoff`` (8 threads), then ``make check-handoff-sdc`` and ``signoff run --release``
+     - -0.020 (sign-off, 1 endpoint); -0.418 after the tree, -0.624 on the global routes; the
+       loop's four stages +0.103 together at sign-off
+     - -0.020; -195.8 on the global routes
+     - +0.031 (sign-off)
+     - 0
+     - detailed route 0 in 5 iterations; antenna and ECO routes 0 in their first sessions; DRC 0
+       markers, LVS 11 of 11; clock report fails (loop skew 0.263 ns, 1 capture pin over the
+       talking-skew limit); ``SIGNOFF FAIL`` on electrical (two LLR buffer macro outputs over
+       64 fF), open on setup
+     - 112,426 logic cells; 49.7% at stitching, 52.9% final

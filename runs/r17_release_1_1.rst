@@ -12,8 +12,7 @@ What ran
 --------
 
 r15: ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in a fresh clone of commit e2a71ff, with an
-empty build folder (a link to a new folder under ``/var/cache``) and no ``../shared`` beside the
-clone, from 15:14:10 to 17:39:12 UTC (145 minutes; ``/usr/bin/time``: 2:25:02, peak resident memory
+empty build folder (a link to a new folder under ``/var/cache``), from 15:14:10 to 17:39:12 UTC (145 minutes; ``/usr/bin/time``: 2:25:02, peak resident memory
 11.3 GB). Its sign-off run ended ``SIGNOFF FAIL`` on the pending list (below), so the list was
 renewed from it in commit ce55723, which changes ``signoff/pending`` only. A second ``make signoff``
 in r15's build was stopped: a ``make pin-tables`` call at 4 threads in that build first redid every

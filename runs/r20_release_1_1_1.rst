@@ -13,7 +13,7 @@ What ran
 --------
 
 ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in a fresh clone of commit 907ac81, with an empty
-build folder (a link to a new folder under ``/var/cache``) and no ``../shared`` beside the clone,
+build folder (a link to a new folder under ``/var/cache``),
 from 03:01:24 to 06:59:05 UTC (``/usr/bin/time``: 3:57:41, peak resident memory 11.3 GB, exit
 status 0). The machine also ran ``bash .ci/run`` on another clone during the tree stage and the
 first half of global route, which made those two stages slower than in r17 (their results are not

@@ -411,3 +411,56 @@ side of the macros since r16). From the global routes to sign-off the loop gains
 1.46 ns in r17: at sign-off E1 is 0.214 ns better than in r17, and S1 0.316 ns and S2 0.094 ns
 worse. The ECO's clock buffers for registers that talk (136) and its moved clock pins change the
 launch and capture arrivals of these paths; no run separated their share.
+
+Release run r22
+---------------
+
+The same RTL on the databases of run r22 (release 1.2), read with ``scripts/stage_table.tcl`` of
+commit b0cd6ca (``make stage-table`` at 8 threads in r22's build: the tree stage and global route
+while the run went on, placement and sign-off after it). The tree stage has the loop's own clock
+branch (r21) and the sign-off column follows the ECO's three passes.
+
+.. list-table:: Worst slack (ns), failing endpoints in parentheses
+   :header-rows: 1
+
+   * - stage
+     - placement, ideal clocks
+     - tree stage
+     - global route
+     - sign-off
+   * - E1
+     - -0.355 (11)
+     - -0.376 (24)
+     - -0.564 (58)
+     - 0.025 (0)
+   * - E2
+     - -0.217 (41)
+     - -0.418 (262)
+     - -0.624 (575)
+     - 0.030 (0)
+   * - S1 (E2 to S1, two cycles)
+     - -0.627 (114)
+     - -0.341 (121)
+     - -0.494 (218)
+     - 0.023 (0)
+   * - S2
+     - -0.442 (13)
+     - -0.355 (27)
+     - -0.389 (25)
+     - 0.025 (0)
+   * - loop sum
+     - -1.641
+     - -1.490
+     - -2.071
+     - 0.103
+   * - survivor banks' input
+     - -0.532 (270)
+     - -0.089 (2)
+     - -0.140 (21)
+     - -0.020 (1)
+
+Placement differs from r20's (list macro C1 one row higher), and reads the loop 0.22 ns worse.
+From the global routes to sign-off the loop gains 2.17 ns (r20: 1.31 ns), and every stage meets
+setup at sign-off. The gain is in the cells that the ECO's passes sized on the extracted routes
+(S1's worst path 15.91 ns of cells against r20's 16.29 ns, E1 7.18 against 7.57, S2 7.11 against
+7.59), with the clocks' shared path worth 0.110 ns of credit (r20: 0.063 ns).

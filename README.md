@@ -7,76 +7,68 @@ survivors, and sends five max-log LLRs per symbol to the channel decoder. It als
 front end's 128-bit sample bus across the block in exactly two cycles. The block is hardened flat in
 IHP SG13G2 at 115 MHz with eight SRAM macros.
 
-![Final layout of run r20](runs/r20_routed_layout.png)
+![Final layout of run r22](runs/r22_routed_layout.png)
 
-**Release 1.1.1** is the block as run r20 built it: one `make signoff THREADS=8
-SIGNOFF_FLAGS=--record` in a fresh clone of commit 907ac81 with an empty build folder, from
-synthesis to the sign-off verdict in 3 h 58 min (`runs/r20_release_1_1_1.rst`). It is a second
-layout of release 1.1's RTL (frozen at ca8eb84), which takes delay out of the level loop: the E3
-register boundary is gone (E2 to S1 is one two-cycle path, with its constraint, assertion and
-proof), S2 counts ranks as thermometer codes, E1 ends in carry-lookahead adders, and the clock tree
-is built by level. Since release 1.1 (run r17) the tree stage keeps clock cells on their side of
-the SRAM macros, Metal5 is closed over each SRAM between an edge and the strap pair beside it, every
-routing stage gets a second session on violations, and the ECO balances registers that talk on the
-extracted routes, sizes drivers near a slew or load limit and buffers those with no stronger
-variant (runs r16 and r18).
+**Release 1.2** is the block as run r22 built it: one `make signoff THREADS=8
+SIGNOFF_FLAGS=--record` in a fresh clone of commit b0cd6ca with an empty build folder, from
+synthesis to the sign-off verdict in 3 h 05 min (`runs/r22_release_1_2.rst`). It is a third layout
+of release 1.1's RTL (frozen at ca8eb84). Since release 1.1.1 (run r20) the level loop's sixteen
+clock gates hang on a branch of the clock tree of their own, trimmed to one mean register arrival
+at the tree stage and again on the ECO's extracted routes (specification, "Clock tree"); the ECO
+repairs in up to three passes, each timed on the extraction of the pass before; and list macro C1
+sits one row higher, off the router's gcell lines, so that no route of a routed database stops
+with DRT-1231 (runs r21 and `runs/c1_pin_edge_gcell_line.rst`).
 
-The block is **not signed off**: the sign-off run ends `SIGNOFF OPEN` (27 passed; open: slack).
-Setup misses by 0.360 ns at the slow corner (27 of 17,105 endpoints, TNS -2.18 ns, all in the
-level loop's S1, S2 and E1 stages and the banks behind S2; r17: -0.368 ns at 12; r12: -1.499 ns at
-419). That miss is the one row of `signoff/pending`. Every own check passes and `make signoff` exits
-0: the own clock report passes (no capture pin over the 0.3 ns talking-skew limit; r17: 275), and
-no pin is over a slew, capacitance or fanout limit (r17: two). Hold at every corner and mode,
-clock-pin slew, DRC, LVS, routing, antennas, IR drop, power and every other check pass.
-`signoff run --release` on r20 gives `SIGNOFF FAIL` (28 passed; failed: slack), since the release
-bars allow nothing open.
+The block is **not signed off**: the sign-off run ends `SIGNOFF FAIL` (26 passed; failed:
+electrical; open: slack; it read the pending list of b0cd6ca, which had no row for the electrical
+item), and `make signoff` exits non-zero. Setup misses by 0.020 ns at the slow corner, at one of
+17,105 endpoints, from the sorter to the banks behind S2 (r20: -0.360 ns at 27, TNS -2.18 ns). The
+level loop itself meets setup at sign-off for the first time: its four stages read +0.103 ns
+together (r20: -0.645 ns). The LLR buffer macro's outputs `B_DOUT[10]` and `[11]` drive more than their load
+limit of 64 fF at the slow and typical corners (79.2 and 74.8 fF at slow). The own clock report
+fails twice: the level loop's registers spread over 0.263 ns of clock arrival against the
+specification's 0.15 ns, and one capture pin sees 0.318 ns of skew from a register that talks to
+it, against 0.3 ns. These four items are the rows of `signoff/pending`. Hold at every corner and
+mode, clock-pin slew, port skew, slew, fanout, DRC, LVS, routing, antennas, IR drop, power and every
+other check pass, and so does every other own check.
+`signoff run --release` on r22 gives `SIGNOFF FAIL` (27 passed; failed: slack, electrical); the
+record check passes.
 The release commit and tag are given under Release below.
-
-Main has changed since release 1.1.1, and no `make signoff` of main from an empty build folder has
-run yet. The level loop's sixteen clock gates hang on a branch of their own, trimmed to one mean
-register arrival at the tree stage and again on the ECO's extracted routes (specification, "Clock
-tree"). The ECO repairs in up to three passes, each timed on the extraction of the one before. List
-macro C1 sits one row higher, so that its pin edge is off the router's gcell lines and the routes of
-the antenna stage and the ECO no longer stop with DRT-1231. The own clock report also holds the
-loop's registers to 0.15 ns of skew. Run r21 (`runs/r21_loop_clock_branch.rst`) took the branch
-through the whole flow with release 1.1.1's ECO: the loop's four stages read -0.250 ns together
-after the ECO (r20: -0.645 ns at sign-off) and setup -0.255 ns on the ECO's own extraction, but
-its sign-off run did not end, and its clock report fails on the loop's skew (0.495 ns) and on 162
-capture pins over the talking-skew limit.
 
 ## Targets and results
 
-Figures come from run r20, release 1.1.1's `make signoff` (commit 907ac81, RTL of commit ca8eb84),
+Figures come from run r22, release 1.2's `make signoff` (commit b0cd6ca, RTL of commit ca8eb84),
 unless the row names another run. Records are in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput, cycles per burst | at most 400 | 360 | r20 (`goals`, bench `workload`) |
-| bench runs | all pass | 16 of 16 on the RTL | r20 (`bench`) |
-| coverage, lines and branches | 90% each | 100% and 100% | r20 (`coverage`) |
-| mutants caught | 85% of 30, 70% of 20 control | 28 of 30 (93.3%), 19 of 20 (95%) | r20 (`mutants`) |
-| synthesized cells | planned 110,000, at most 165,000 | 112,426 logic cells as the command counts them, buffers and ties aside (122,339 with them) | r20 (`size`) |
-| setup at slow corner, placed with ideal clocks | within 5% of 8.695 ns (-0.43 ns) | **-0.610 ns** in the loop (E2 to S1), the loop's four stages -1.420 ns together, the banks' input -0.431 ns | r20 (`make stage-table` on the placed database) |
-| setup at slow corner, after the tree (max RC) | | -0.376 ns (TNS -39.8 ns) | r20 (flow) |
-| setup at slow corner, global routes after repair (max RC) | | -0.532 ns (TNS -142.3 ns) | r20 (flow) |
-| setup at slow corner, routed, extracted | 0 | **-0.360 ns** (27 of 17,105 endpoints, TNS -2.18 ns) | r20 (`slack`) |
-| level loop, four stages together at sign-off | 0 or more | **-0.645 ns** (E1 -0.154, E2 +0.157, E2 to S1 -0.288, S2 -0.360) | r20 (`make stage-table`) |
-| hold, every corner and mode | 0 | met: +0.028 ns worst | r20 (`slack`) |
-| clock insertion and skew, `clk` registers, slow / fast | skew about 0.15 ns aimed at | mean 2.854 / 1.275 ns, spread 1.180 / 0.503 ns (the survivor banks' delay of about 0.9 ns is part of it by design) | r20 (clock report and `clocks`) |
-| registers that talk, clock skew at slow | at most 0.3 ns (own clock report) | 0 of 8,368 capture pins over, widest 0.264 ns | r20 (clock report) |
-| clock-pin slew at typical | at most 150 ps | 39.5 ps | r20 (`clocks`) |
-| slew and capacitance | the libraries' limits | no pin over at any corner (worst slew at slow 0.523 ns against 0.595 ns) | r20 (`electrical`) |
-| global-route overflow | none | 0 gcells | r20 |
-| routing | no violation | 0 (detailed route converged in 6 iterations; the antenna and ECO routes 0 in their second sessions) | r20 (`routing`) |
-| antennas | none | 0 nets | r20 (`antenna`) |
-| LVS | clean | 11 of 11 items pass | r20 (`lvs`) |
-| DRC | clean | the kit's main deck finds nothing | r20 (`drc`) |
-| utilization (cells and macros over the core) | 52% at placement | 49.6% at scan stitching (the floorplan check allows three points under); 52.6% on the final layout | r20 (floorplan check, `placement`) |
-| die, 3:2 | at most 2850 x 1900 um | 2850 x 1900 um (5.415 mm2) | r20 (`goals`) |
-| scan chains | eight, by domain | 7 x 1177 on `clk`, 1 x 75 on `pclk`; shift simulation passes | r20 (own checks) |
-| static IR drop | at most 3% per rail | 0.32% (3.90 mV) `VDD`, 0.33% (3.97 mV) `VSS`, at 96.38 mW | r20 (`ir`, `power`) |
-| Liberty models against the block | within 20 ps | 8.3 ps worst (slow), 6.3 ps (fast) | r20 (`make check-liberty`) |
-| hand-off SDC against the block's own SDC | within 1 ps | 0.04 ps worst over both modes and corners | r20 (`make check-handoff-sdc`) |
+| throughput, cycles per burst | at most 400 | 360 | r22 (`goals`, bench `workload`) |
+| bench runs | all pass | 16 of 16 on the RTL | r22 (`bench`) |
+| coverage, lines and branches | 90% each | 100% and 100% | r22 (`coverage`) |
+| mutants caught | 85% of 30, 70% of 20 control | 28 of 30 (93.3%), 19 of 20 (95%) | r22 (`mutants`) |
+| synthesized cells | planned 110,000, at most 165,000 | 112,426 logic cells as the command counts them, buffers and ties aside (122,339 with them) | r22 (`size`) |
+| setup at slow corner, placed with ideal clocks | within 5% of 8.695 ns (-0.43 ns) | **-0.627 ns** in the loop (E2 to S1), the loop's four stages -1.641 ns together, the banks' input -0.532 ns | r22 (`make stage-table` on the placed database) |
+| setup at slow corner, after the tree (max RC) | | -0.418 ns (TNS -56.3 ns) | r22 (flow) |
+| setup at slow corner, global routes after repair (max RC) | | -0.624 ns (TNS -195.8 ns) | r22 (flow) |
+| setup at slow corner, routed, extracted | 0 | **-0.020 ns** (1 of 17,105 endpoints) | r22 (`slack`) |
+| level loop, four stages together at sign-off | 0 or more | met: +0.103 ns (E1 +0.025, E2 +0.030, E2 to S1 +0.023, S2 +0.025); the banks' input behind S2 -0.020 ns | r22 (`make stage-table`) |
+| hold, every corner and mode | 0 | met: +0.031 ns worst | r22 (`slack`) |
+| clock insertion and skew, `clk` registers, slow / fast | skew about 0.15 ns aimed at | mean 2.991 / 1.344 ns, spread 0.941 / 0.408 ns (the survivor banks' delay of about 0.7 ns is part of it by design) | r22 (clock report and `clocks`) |
+| level loop registers, clock spread at slow, the banks apart | at most 0.15 ns (specification, "Clock tree"; own clock report) | **0.263 ns** (gate means within 0.129 ns; the rest inside the gates' trees) | r22 (clock report) |
+| registers that talk, clock skew at slow | at most 0.3 ns (own clock report) | **1** of 8,368 capture pins over, 0.318 ns | r22 (clock report) |
+| clock-pin slew at typical | at most 150 ps | 50.2 ps | r22 (`clocks`) |
+| slew and capacitance | the libraries' limits | slew: no pin over (worst at slow 0.569 ns against 0.595 ns); capacitance: **2 pins over**, the LLR buffer macro's `B_DOUT[10]` and `[11]`, 79.2 and 74.8 fF at slow against 64 fF | r22 (`electrical`) |
+| global-route overflow | none | 0 gcells | r22 |
+| routing | no violation | 0 (detailed route in 5 iterations; the antenna and ECO routes clean in their first sessions) | r22 (`routing`) |
+| antennas | none | 0 nets | r22 (`antenna`) |
+| LVS | clean | 11 of 11 items pass | r22 (`lvs`) |
+| DRC | clean | the kit's main deck finds nothing | r22 (`drc`) |
+| utilization (cells and macros over the core) | 52% at placement | 49.7% at scan stitching (the floorplan check allows three points under); 52.9% on the final layout | r22 (floorplan check, `placement`) |
+| die, 3:2 | at most 2850 x 1900 um | 2850 x 1900 um (5.415 mm2) | r22 (`goals`) |
+| scan chains | eight, by domain | 7 x 1177 on `clk`, 1 x 75 on `pclk`; shift simulation passes | r22 (own checks) |
+| static IR drop | at most 3% per rail | 0.32% (3.81 mV) `VDD`, 0.28% (3.39 mV) `VSS`, at 97.40 mW | r22 (`ir`, `power`) |
+| Liberty models against the block | within 20 ps | 11.1 ps worst (slow), 6.5 ps (fast) | r22 (`make check-liberty`) |
+| hand-off SDC against the block's own SDC | within 1 ps | 0.05 ps worst over both modes and corners | r22 (`make check-handoff-sdc`) |
 
 DRC runs the kit's main rules, as a release of this size does (`extra_rules = false` in the
 sign-off configuration); the extra rules were not run on this layout.
@@ -90,7 +82,7 @@ Closed:
   again for the level loop). On this RTL the bench passes all 16 runs on the locked vectors,
   coverage is 100% of lines and branches, and the bench catches 28 of 30 drawn mutants and 19 of 20
   in control logic. The gate-level runs, equivalence, RTL match, structure and crossings pass on
-  r20's netlists (all in r20's sign-off run).
+  r22's netlists (all in r22's sign-off run).
 - The interface's meeting requests and the reset cases each have a directed scenario or a check in
   the bench.
 - Constraints for the `func` and `shift` modes, with the `pclk` chain's scan ports on `pclk` and the
@@ -100,11 +92,10 @@ Closed:
 - Eight scan chains stitched by location, port buffers on every data, reset and scan port, and a
   shift simulation through each chain.
 - A routed layout with no routing violation, antenna, DRC or LVS fault, hold met everywhere, no
-  pin over a slew, capacitance or fanout limit, no clock pin over its slew limit, no pair of
-  registers that talk over 0.3 ns of clock skew, and the IR drop and power within their limits
-  (r20).
+  pin over a slew or fanout limit, no clock pin over its slew limit, the level loop's four stages
+  meeting setup, and the IR drop and power within their limits (r22).
 - Hand-off views (`make handoff`): GDS, LEF abstract, netlist, SPEF, Liberty models at the slow and
-  fast corners and the chip's SDC of each mode, built in r09, r12, r17 and r20.
+  fast corners and the chip's SDC of each mode, built in r09, r12, r17, r20 and r22.
 - Own checks that the sign-off command does not make: proofs (SBY) that every tree register holds in
   the cycle after a stall, that the S1 registers never load in the cycle after the E2 registers, and
   that the pass-through delays by exactly two cycles, a four-state
@@ -113,32 +104,33 @@ Closed:
   order file, the Liberty models against the block's own port timing, and the hand-off SDC against
   the block's own SDC.
 
-Open (release 1.1.1, run r20; `signoff/pending` holds the setup row alone):
-- Setup at the slow corner, -0.360 ns in r20 (27 of 17,105 endpoints, TNS -2.18 ns; r17: -0.368 ns
-  at 12; r12: -1.499 ns at 419). Every failing endpoint is in the level loop's S1, S2 and E1 stages
-  or the banks behind S2. The loop's four stages read -1.420 ns together after placement, -1.430 ns
-  after the tree, -1.951 ns on the global routes and -0.645 ns at sign-off (r17: -0.582 ns, the best
-  so far). What limits it: the loop's cells and derate (S1 16.3 ns of cells and 1.0 ns of derate over
-  its two cycles, E1 and S2 7.6 ns and 0.6 ns each), with each worst path's launch clock 0.16 to
-  0.30 ns after its capture clock. Without the derate those clocks differ by -0.115 to +0.024 ns,
-  so what the clocks cost is the derate on the unshared part of launch and capture (about 0.72 ns
-  around the loop), which the loop's own branch of the tree now reduces (r21, above).
-- On main's flow, not yet run from an empty build folder: the own clock report's limit of 0.15 ns
-  on the level loop's registers (the banks apart). r20's final layout reads 0.382 ns and r21's
-  0.495 ns, and r21's tree stage 0.232 ns, most of it inside the gates' own trees. r21's layout also
-  has 162 sorter capture pins over the 0.3 ns talking-skew limit, against lane 4's early E2
-  registers; the ECO's trim of the loop's arms on the extracted routes, which r21 did not have,
-  brings the gates' means to within 0.135 ns on r21's antenna database. Both are a project row in
-  `signoff/pending`.
-- The ECO's passes were measured on r20's antenna database only, at 4 threads and on the ECO's
-  own extraction: setup -0.276 ns after pass 1 (run before pin swaps were counted and routed
-  again), then with main's later passes, which repair by sizing alone, -0.139 ns after pass 2 and
-  +0.010 ns after pass 3 (no failing endpoint, hold +0.030 ns at fast). Finish and sign-off were
-  not run on that result, and the passes have not run with the loop's branch or C1's new place.
-- The placed design reads 49.6% utilization at the fixed 2850 x 1900 um outline, 2.4 points under
+Open (release 1.2, run r22; each is a row of `signoff/pending`):
+- Setup at the slow corner, -0.020 ns in r22 at one of 17,105 endpoints, from the sorter's
+  `child_largest[12]` to the banks' `bank_path[127]`, the path into the banks behind S2 (r20:
+  -0.360 ns at 27, TNS -2.18 ns; r12: -1.499 ns at 419). The level loop itself meets setup at
+  sign-off: its four stages read +0.103 ns together and each is positive, where they read -1.641 ns
+  after placement, -1.490 ns after the tree and -2.071 ns on the global routes. Three attempts
+  missed setup: closure by the flow (r08 to r13); the loop's RTL and a tree built by level for
+  release 1.1 (r14 to r20); and for release 1.2 the loop's own clock branch with an ECO that repairs
+  in passes on its own extraction (r21, r22). What limits it now: the ECO stops after three passes,
+  and r22's third pass still gained 0.063 ns. A fourth pass on r22's database (4 threads) resized
+  one cell and read +0.023 ns with no failing endpoint on its own extraction; finish and sign-off
+  were not run on it.
+- Capacitance: the LLR buffer macro's outputs `B_DOUT[10]` and `[11]` drive 79.2 and 74.8 fF at the
+  slow corner (71.1 and 67.1 fF at typical), against the macro's limit of 64 fF. Each drives one
+  gate of the LLR output over a long route, and the ECO sizes or buffers standard-cell drivers only
+  (r20 had no pin over).
+- The own clock report's limit of 0.15 ns on the level loop's registers (the banks apart): 0.263 ns
+  on r22's final layout (r21 0.495 ns, r20 0.382 ns). The gates' means are within 0.129 ns of each
+  other; the rest is the spread inside the gates' own trees, which nothing in the flow balances
+  yet.
+- The own clock report's talking-skew limit of 0.3 ns: one capture pin over on r22's layout, the
+  reader's `row[49]` at 0.318 ns against level macro L1's read clock, whose leaf buffer the ECO
+  kept for its clock-pin slew (r21: 162 pins; r20: none).
+- The placed design reads 49.7% utilization at the fixed 2850 x 1900 um outline, 2.3 points under
   the 52% target (the floorplan check allows three under and one over).
-- Three drawn mutants survive the bench (r20's mutants run; the check passes its bars, so they have
-  no pending row). The tests that would catch two of them are not yet in the bench.
+- Three drawn mutants survive the bench (r22's mutants run, the same three as r20's; the check
+  passes its bars, so they have no pending row). The tests that would catch two of them are not yet in the bench.
   - `eq_level_reader.sv` line 55, `threshold_minus4[0]` stuck at 0: equivalent at every port. The
     value is minus four times the diagonal, so its two low bits are always 0. The sign-off
     command's own equivalence proof of this mutant ran out of time on the flat design.
@@ -226,6 +218,14 @@ signal port's setup and hold slack on the flat routed block within 1 ps).
 | `runs/` | run table and records |
 
 ## Release
+
+Release 1.2 is the commit tagged `v1.2`: the flow, constraints, RTL and sign-off configuration of
+commit b0cd6ca, from which run r22's `make signoff` ran in a fresh clone with an empty build folder,
+with the pending list renewed from r22 (the setup row's and the two own rows' text renewed, their
+keys unchanged, and a row added for the LLR buffer macro's two outputs over their load limit), that
+run's records, this README and the integration notes updated to r22. It is release 1.1's RTL in a
+new layout, and it replaces release 1.1.1's layout. The block is not signed off at 1.2; what is
+open is listed above and in `signoff/pending`.
 
 Release 1.1.1 is commit f542500 (tag `v1.1.1`): the flow, constraints, RTL and
 sign-off configuration of commit 907ac81, from which run r20's `make signoff` ran in a fresh clone
