@@ -163,8 +163,8 @@ on the stitched database, `make scan-sim`, `make formal` (the short proofs) and 
 flow and the checks on its database form one lane, and the model and function checks and the proofs
 and four-state run go in two lanes beside it. Each step writes its log to `build/ci/`. The run ends
 with a summary of every step and the last lines of each failed step's log, prints
-`N passed, M failed` and exits non-zero on any failure. A run on a clean clone of commit f542500 (release 1.1.1)
-took 18.0 minutes on 15 cores (9 passed, 0 failed), with the flow lane the longest.
+`N passed, M failed` and exits non-zero on any failure. A run on a clean clone of commit f21266f
+(release 1.2) took 15.2 minutes on 15 cores (9 passed, 0 failed), with the flow lane the longest.
 
 `make signoff` builds everything from the sources to GDS (stages `cts`, `groute`, `route`,
 `antenna`, `eco` and `finish` after `stitch`), then runs the own checks (floorplan and scan targets,
@@ -219,7 +219,7 @@ signal port's setup and hold slack on the flat routed block within 1 ps).
 
 ## Release
 
-Release 1.2 is the commit tagged `v1.2`: the flow, constraints, RTL and sign-off configuration of
+Release 1.2 is commit f21266f (tag `v1.2`): the flow, constraints, RTL and sign-off configuration of
 commit b0cd6ca, from which run r22's `make signoff` ran in a fresh clone with an empty build folder,
 with the pending list renewed from r22 (the setup row's and the two own rows' text renewed, their
 keys unchanged, and a row added for the LLR buffer macro's two outputs over their load limit), that
