@@ -9,7 +9,10 @@ source [file join [file dirname [info script]] eco_steps.tcl]
 
 set pass $::env(ECO_PASS)
 set previous [expr {$pass - 1}]
-set max_passes 3
+# At most four passes. In run r22 the third pass still gained 0.063 ns and stopped at the limit of
+# three with one endpoint at -0.020 ns; a fourth pass on its database, at 4 threads, resized one cell
+# and read +0.023 ns on its extraction.
+set max_passes 4
 if {$pass < 2 || $pass > $max_passes + 1} {
   error "ECO pass $pass is outside 2 to [expr {$max_passes + 1}]"
 }
