@@ -40,6 +40,23 @@ proc strongest_variant {master} {
   }
   return $best
 }
+
+# A buffer at a macro's output pin that takes over the pin's net; legalization takes it out of the
+# macro's halo
+proc buffer_at_macro_pin {driver name} {
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x y
+  if {!$found} {
+    error "no shape for macro pin [get_full_name $driver]"
+  }
+  set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects $driver] \
+    -location [list [expr {$x / $micron}] [expr {$y / $micron}]] -buffer_name ${name}_buffer -net_name ${name}_net]
+  foreach pin [get_pins -of_objects $buffer] {
+    est::estimate_parasitic_net [get_nets -of_objects $pin]
+  }
+  return $buffer
+}
+
 # A pin within a tenth of its limit counts too: in r15 and r17 the antenna diodes and the routes
 # that the ECO itself lays took the A_DIN[50] pins of both list macros from inside their limit
 # before the ECO to 0.631 ns against 0.595 ns at sign-off.
@@ -67,9 +84,23 @@ foreach line [split [read [open $electrical_report]] \n] {
     set name [get_full_name $cell]
     set master [get_property $cell ref_name]
     set stronger [strongest_variant $master]
+    set is_macro [[[sta::sta_to_db_inst $cell] getMaster] isBlock]
+    if {$is_macro} {
+      # a macro drives each of its output nets from a pin of its own
+      set name [get_full_name $driver]
+    }
     if {$name in $sized} continue
     set db_net [sta::sta_to_db_net [get_nets -of_objects $driver]]
-    if {$stronger ne ""} {
+    if {$is_macro} {
+      # A macro cannot be sized: its output gets a buffer at the pin that takes over the long net,
+      # where the pin is over its load limit. In r22 the LLR buffer macro's B_DOUT[10] and [11]
+      # each drove one gate of the LLR output with 79.2 and 74.8 fF at the slow corner (limit 64).
+      if {$slack < 0} {
+        buffer_at_macro_pin $driver eco_load
+        lappend sized $name
+        incr buffered
+      }
+    } elseif {$stronger ne ""} {
       replace_cell $cell $stronger
       lappend sized $name
     } elseif {$slack < 0 && [string match sg13g2_* $master] && [$db_net getSigType] ne "CLOCK"} {
