@@ -308,3 +308,14 @@ from the kit's deck where the row says so. ``signoff.csv`` holds the main figure
        talking-skew limit); ``SIGNOFF FAIL`` on electrical (two LLR buffer macro outputs over
        64 fF), open on setup
      - 112,426 logic cells; 49.7% at stitching, 52.9% final
+   * - `r23 <r23_eco_fourth_pass.rst>`_
+     - 5bc1f51 (main's ECO), on copies of r22's databases up to the antenna stage
+     - ECO, finish, own checks and sign-off (8 threads); not a release
+     - +0.010 (sign-off); the loop's four stages +0.099 together
+     - 0
+     - +0.031 (sign-off)
+     - as r22
+     - ECO routes 0 in their first sessions; DRC 0 markers, LVS 11 of 11; electrical passes;
+       clock report fails as in r22; the sign-off run fails only on b0cd6ca's pending setup row
+       and r20's recorded figures
+     - as r22

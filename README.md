@@ -35,6 +35,16 @@ other check pass, and so does every other own check.
 record check passes.
 The release commit and tag are given under Release below.
 
+Main has changed since release 1.2: the ECO runs up to four passes, and buffers a macro output
+that is over its load limit (commits 564c1a9 and 5bc1f51). Run r23 ran main's ECO, finish, own
+checks and sign-off on copies of r22's databases up to the antenna stage
+(`runs/r23_eco_fourth_pass.rst`): the fourth pass took setup to +0.010 ns at the slow corner at
+sign-off (hold +0.031 ns), and no pin is over a slew, load or fanout limit. The sign-off command
+failed there only on its inputs of b0cd6ca (the pending row for setup, under which nothing fails
+any more, and r20's recorded figures). The own clock report fails on r23's layout as on r22's.
+Main's `signoff/pending` holds the two own clock-report rows alone. No `make signoff` of main from
+an empty build folder has run yet, and r23 is not a release.
+
 ## Targets and results
 
 Figures come from run r22, release 1.2's `make signoff` (commit b0cd6ca, RTL of commit ca8eb84),
@@ -104,7 +114,8 @@ Closed:
   order file, the Liberty models against the block's own port timing, and the hand-off SDC against
   the block's own SDC.
 
-Open (release 1.2, run r22; each is a row of `signoff/pending`):
+Open (release 1.2, run r22; each is a row of release 1.2's `signoff/pending`, and main keeps the two
+own clock-report rows):
 - Setup at the slow corner, -0.020 ns in r22 at one of 17,105 endpoints, from the sorter's
   `child_largest[12]` to the banks' `bank_path[127]`, the path into the banks behind S2 (r20:
   -0.360 ns at 27, TNS -2.18 ns; r12: -1.499 ns at 419). The level loop itself meets setup at
@@ -114,12 +125,13 @@ Open (release 1.2, run r22; each is a row of `signoff/pending`):
   release 1.1 (r14 to r20); and for release 1.2 the loop's own clock branch with an ECO that repairs
   in passes on its own extraction (r21, r22). What limits it now: the ECO stops after three passes,
   and r22's third pass still gained 0.063 ns. A fourth pass on r22's database (4 threads) resized
-  one cell and read +0.023 ns with no failing endpoint on its own extraction; finish and sign-off
-  were not run on it.
+  one cell and read +0.023 ns with no failing endpoint on its own extraction. Main's ECO runs four
+  passes, and on r22's layout (run r23) met setup at sign-off by +0.010 ns.
 - Capacitance: the LLR buffer macro's outputs `B_DOUT[10]` and `[11]` drive 79.2 and 74.8 fF at the
   slow corner (71.1 and 67.1 fF at typical), against the macro's limit of 64 fF. Each drives one
-  gate of the LLR output over a long route, and the ECO sizes or buffers standard-cell drivers only
-  (r20 had no pin over).
+  gate of the LLR output over a long route, and release 1.2's ECO sizes or buffers standard-cell
+  drivers only (r20 had no pin over). Main's ECO buffers such a pin at the macro; r23 has no pin
+  over.
 - The own clock report's limit of 0.15 ns on the level loop's registers (the banks apart): 0.263 ns
   on r22's final layout (r21 0.495 ns, r20 0.382 ns). The gates' means are within 0.129 ns of each
   other; the rest is the spread inside the gates' own trees, which nothing in the flow balances
