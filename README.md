@@ -24,11 +24,11 @@ electrical; open: slack; it read the pending list of b0cd6ca, which had no row f
 item), and `make signoff` exits non-zero. Setup misses by 0.020 ns at the slow corner, at one of
 17,105 endpoints, from the sorter to the banks behind S2 (r20: -0.360 ns at 27, TNS -2.18 ns). The
 level loop itself meets setup at sign-off for the first time: its four stages read +0.103 ns
-together (r20: -0.645 ns). The LLR buffer macro's outputs `B_DOUT[10]` and `[11]` drive more than their load
-limit of 64 fF at the slow and typical corners (79.2 and 74.8 fF at slow). The own clock report
-fails twice: the level loop's registers spread over 0.263 ns of clock arrival against the
+together (r20: -0.645 ns). The LLR buffer macro's outputs `B_DOUT[10]` and `[11]` drive more than
+their load limit of 64 fF at the slow and typical corners (79.2 and 74.8 fF at slow). The own clock
+report fails twice: the level loop's registers spread over 0.263 ns of clock arrival against the
 specification's 0.15 ns, and one capture pin sees 0.318 ns of skew from a register that talks to
-it, against 0.3 ns. These four items are the rows of `signoff/pending`. Hold at every corner and
+it, against 0.3 ns. These four items are the rows of release 1.2's `signoff/pending`. Hold at every corner and
 mode, clock-pin slew, port skew, slew, fanout, DRC, LVS, routing, antennas, IR drop, power and every
 other check pass, and so does every other own check.
 `signoff run --release` on r22 gives `SIGNOFF FAIL` (27 passed; failed: slack, electrical); the
