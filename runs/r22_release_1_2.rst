@@ -17,8 +17,9 @@ by the make process's start and the log's last line; the make was not run under 
 It exited with status 2, since the own clock report and the sign-off run fail (below); every other
 step ran to its end. While it ran, the machine also read the tree stage and the global routes with
 the stage table and the clock report (read-only, 8 threads), and from the finish stage on ran a
-4-thread ECO pass on a copy of this run's third pass (below), so the later stages were not alone
-on the machine. No stage of this run read anything from another build.
+4-thread ECO pass on a copy of this run's third pass (below), and from 18:33, during the own
+checks and the sign-off run, an 8-thread ECO of another build (the first start of r23), so the
+later stages were not alone on the machine. No stage of this run read anything from another build.
 
 =======================  ==========  =====================================================
 Stage                    Time        Result
