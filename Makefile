@@ -163,7 +163,7 @@ $(BUILD)/8_1_antenna.odb: $(BUILD)/8_route.odb $(BUILD)/stamps/antenna
 $(BUILD)/stamps/eco: FORCE
 	$(call stamp,$@,flow/eco.tcl flow/eco_pass.tcl flow/eco_steps.tcl flow/loop_stages.tcl flow/reroute.tcl \
   flow/extract_spef.tcl flow/route_layers.tcl flow/route_retry.tcl flow/route_repair.tcl flow/parasitics.tcl \
-  flow/talk_skew.tcl flow/loop_clock.tcl $(STAGE_COMMON),threads=$(THREADS))
+  flow/talk_skew.tcl flow/loop_clock.tcl flow/eco_clock.tcl $(STAGE_COMMON),threads=$(THREADS))
 
 # The ECO runs in passes, each in a session of its own and each routed again in a second session
 # where its route leaves violations, as in the antenna stage. Every later session first times the

@@ -629,6 +629,14 @@ registers whose leaf buffer makes them late are moved to the net above it where 
 slew stays under 0.1 ns. The ECO trims the arms again on the extracted routes, since the routes of
 the long arms move the gates apart. Launch and capture in the loop share the clock path down to the hub.
 
+The arms align the gates' means, but not the spread inside each gate's own tree, so the ECO then
+brings every loop register, the banks apart, into one window 0.12 ns wide of late clock arrival at
+the slow corner, on the extracted routes. The window ends at the latest loop register. A leaf
+buffer of its own that makes loop registers late (more than 0.06 ns after the loop's mean) is
+passed where their clock-pin slew stays under 0.1 ns, and the loop registers on each clock net
+that starts before the window get buffers ahead of them, placed at their centre, until they are
+inside it.
+
 The banks keep a deliberate delay of about 0.83 ns at the slow corner from three delay cells after
 each bank's gate. The paths from the sorter into the banks have S2's logic and the bank's write
 selection, and at the tree stage of run r21 they meet setup by 0.09 ns with the delay, so they

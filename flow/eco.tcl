@@ -8,6 +8,7 @@ source [file join [file dirname [info script]] route_repair.tcl]
 source [file join [file dirname [info script]] parasitics.tcl]
 source [file join [file dirname [info script]] talk_skew.tcl]
 source [file join [file dirname [info script]] loop_clock.tcl]
+source [file join [file dirname [info script]] eco_clock.tcl]
 source [file join [file dirname [info script]] loop_stages.tcl]
 source [file join [file dirname [info script]] eco_steps.tcl]
 
@@ -174,7 +175,9 @@ set stages_before [loop_stage_setup]
 # 0.24 ns gets buffers ahead of it while its outputs keep 0.2 ns of setup slack after the delay.
 # The hold repair below follows the new buffers.
 # A late end behind a stray-pin leaf buffer of its own (the lane 3 broadcast register of r16 and
-# r18) moves to that buffer's input net, and the early registers are then balanced again.
+# r18) moves to that buffer's input net, or, where its clock-pin slew would then be too high, the
+# buffer moves towards its driver (flow/eco_clock.tcl), and the early registers are then balanced
+# again.
 # Registers under the level loop's gates, banks included, are neither delayed nor moved, so that
 # the step cannot pull the loop's stages apart. In r20 the step moved four S1 and two E1
 # registers off their leaf buffers.
@@ -200,10 +203,27 @@ sta::delays_invalid
 set means [dict values [loop_register_means]]
 puts [format "ECO: %d links of the loop's arms changed, gate means %.3f to %.3f ns" $loop_links \
   [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
+
+# The loop's registers into one window of clock arrival (flow/eco_clock.tcl)
+# The arms bring the gates' means together, but the spread inside the gates' own trees is left:
+# after r22's ECO the loop's registers spread over 0.263 ns at the slow corner in the clock report
+# (the specification's limit is 0.15 ns), from the histories' early leaves (0.149 ns inside that
+# gate) to the sorter's late ones (0.145 ns) and leaf buffers of single registers 0.1 ns after
+# their neighbours. Leaf buffers that make loop registers late are passed where the slew allows,
+# then the registers on each early clock net get buffers ahead of them until they lie in a window
+# of 0.12 ns (late arrivals, so about 0.115 ns in the clock report's mean of early and late).
+set loop_span_before [loop_arrival_span [loop_arrivals]]
+set loop_mean [expr {[tcl::mathop::+ {*}[dict values [set arrivals [loop_arrivals]]]] / [dict size $arrivals]}]
+set loop_leaves [move_late_loop_leaves $arrivals [expr {$loop_mean + 0.06}] 0.1]
+set loop_buffers [delay_early_loop_registers 0.12 0.005 3 {sg13g2_buf_8 sg13g2_buf_16 sg13g2_buf_4 sg13g2_buf_2} eco_loop_delay]
+set loop_span_after [loop_arrival_span [loop_arrivals]]
+puts [format "ECO: loop registers from %.3f-%.3f to %.3f-%.3f ns, %d leaf buffers passed, %d buffers ahead of early registers" \
+  {*}$loop_span_before {*}$loop_span_after $loop_leaves $loop_buffers]
 set stages_trimmed [loop_stage_setup]
 
 set talk_buffers [delay_early_registers 0.24 0.1 3 $loop_gates extracted eco_talk]
 set moved_pins [move_late_pins_off_leaf_buffers 0.24 0.1 $loop_gates]
+incr moved_pins [move_kept_leaf_buffers 0.24 0.1 $loop_gates]
 incr talk_buffers [delay_early_registers 0.24 0.1 2 $loop_gates extracted eco_talk]
 puts "ECO: $talk_buffers clock buffers ahead of early registers that talk, $moved_pins late clock pins\
   moved off their leaf buffers"
