@@ -652,10 +652,9 @@ the loop's registers, the banks apart                   0.15 ns
 the banks' registers among themselves                   0.15 ns
 =====================================================  ========
 
-The banks' delay is left out of the pairs that it separates. The tree stage of run r21 reaches
-0.232 ns over the loop's registers, most of it inside the gates' own trees (the sorter's 825
-registers alone spread over 0.17 ns), so the clock report fails on the loop's limit and the miss
-is listed in the README.
+The banks' delay is left out of the pairs that it separates. The tree stage reaches 0.281 ns over
+the loop's registers (run r22), most of it inside the gates' own trees, and the ECO's window takes
+them to 0.130 ns on the final layout of run r24, inside the limit.
 
 
 Resets

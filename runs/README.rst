@@ -3,7 +3,7 @@ Runs
 
 Each row is one run that decided something. Slack is setup at the slow corner in ``func`` with ideal
 clocks unless the row says otherwise. Overflow and DRC come from global and detailed routing, and
-from the kit's deck where the row says so. ``signoff.csv`` holds the main figures of r22 as
+from the kit's deck where the row says so. ``signoff.csv`` holds the main figures of r24 as
 ``signoff run --record`` wrote them in its ``make signoff``, for the command's ``record`` check.
 
 .. list-table::
@@ -319,3 +319,15 @@ from the kit's deck where the row says so. ``signoff.csv`` holds the main figure
        clock report fails as in r22; the sign-off run fails only on b0cd6ca's pending setup row
        and r20's recorded figures
      - as r22
+   * - `r24 <r24_release_1_2_1.rst>`_
+     - d627082, from an empty build folder (release 1.2.1)
+     - ``make signoff`` (8 threads), then ``make check-handoff-sdc``, ``make handoff``,
+       ``make check-liberty`` and ``signoff run --release``
+     - +0.022 (sign-off); as r22 up to the antenna stage; the ECO's four passes -0.228, -0.065,
+       +0.020, +0.022 on its own extraction
+     - 0
+     - +0.031 (sign-off)
+     - 0
+     - every route 0 in its first session; DRC 0 markers, LVS 11 of 11; clock report passes (loop
+       skew 0.130 ns, no capture pin over the talking-skew limit); ``SIGNOFF PASS``
+     - 112,426 logic cells; 49.7% at stitching, 53.0% final

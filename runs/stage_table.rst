@@ -464,3 +464,55 @@ From the global routes to sign-off the loop gains 2.17 ns (r20: 1.31 ns), and ev
 setup at sign-off. The gain is in the cells that the ECO's passes sized on the extracted routes
 (S1's worst path 15.91 ns of cells against r20's 16.29 ns, E1 7.18 against 7.57, S2 7.11 against
 7.59), with the clocks' shared path worth 0.110 ns of credit (r20: 0.063 ns).
+
+Release run r24
+---------------
+
+The same RTL on the databases of run r24 (release 1.2.1), read with ``scripts/stage_table.tcl`` of
+commit d627082 (``make stage-table`` at 8 threads in r24's build after its ``make signoff``). Up to
+the global routes r24 has r22's databases again (same inputs at 8 threads), and the figures repeat
+r22's; the sign-off column follows the ECO's loop window and four passes.
+
+.. list-table:: Worst slack (ns), failing endpoints in parentheses
+   :header-rows: 1
+
+   * - stage
+     - placement, ideal clocks
+     - tree stage
+     - global route
+     - sign-off
+   * - E1
+     - -0.355 (11)
+     - -0.376 (24)
+     - -0.564 (58)
+     - 0.031 (0)
+   * - E2
+     - -0.217 (41)
+     - -0.418 (262)
+     - -0.624 (575)
+     - 0.030 (0)
+   * - S1 (E2 to S1, two cycles)
+     - -0.627 (114)
+     - -0.341 (121)
+     - -0.494 (218)
+     - 0.025 (0)
+   * - S2
+     - -0.442 (13)
+     - -0.355 (27)
+     - -0.389 (25)
+     - 0.055 (0)
+   * - loop sum
+     - -1.641
+     - -1.490
+     - -2.071
+     - 0.140
+   * - survivor banks' input
+     - -0.532 (270)
+     - -0.089 (2)
+     - -0.140 (21)
+     - 0.022 (0)
+
+From the global routes to sign-off the loop gains 2.21 ns (r22: 2.17 ns), every stage meets setup,
+and so does the banks' input, which missed by 0.020 ns in r22. On the final layout the loop's
+registers lie within 0.130 ns of clock arrival (r22 0.263 ns), from the ECO's window
+(``runs/r24_release_1_2_1.rst``).

@@ -7,78 +7,60 @@ survivors, and sends five max-log LLRs per symbol to the channel decoder. It als
 front end's 128-bit sample bus across the block in exactly two cycles. The block is hardened flat in
 IHP SG13G2 at 115 MHz with eight SRAM macros.
 
-![Final layout of run r22](runs/r22_routed_layout.png)
+![Final layout of run r24](runs/r24_routed_layout.png)
 
-**Release 1.2** is the block as run r22 built it: one `make signoff THREADS=8
-SIGNOFF_FLAGS=--record` in a fresh clone of commit b0cd6ca with an empty build folder, from
-synthesis to the sign-off verdict in 3 h 05 min (`runs/r22_release_1_2.rst`). It is a third layout
-of release 1.1's RTL (frozen at ca8eb84). Since release 1.1.1 (run r20) the level loop's sixteen
-clock gates hang on a branch of the clock tree of their own, trimmed to one mean register arrival
-at the tree stage and again on the ECO's extracted routes (specification, "Clock tree"); the ECO
-repairs in up to three passes, each timed on the extraction of the pass before; and list macro C1
-sits one row higher, off the router's gcell lines, so that no route of a routed database stops
-with DRT-1231 (runs r21 and `runs/c1_pin_edge_gcell_line.rst`).
+**Release 1.2.1 is signed off.** It is the block as run r24 built it: one `make signoff THREADS=8
+SIGNOFF_FLAGS=--record` in a fresh clone of commit d627082 with an empty build folder, from
+synthesis to the sign-off verdict in 3 h 08 min (`runs/r24_release_1_2_1.rst`). The sign-off run
+ends `SIGNOFF PASS greenshank_eq: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults,
+record`, every own check passes, `signoff/pending` is empty, and `signoff run --release` on the same
+build ends in `SIGNOFF PASS` too. Setup is met with 0.022 ns at the slow corner and hold with
+0.031 ns at the fast corner; the level loop's registers, the banks apart, spread over 0.130 ns of
+clock arrival (the specification's limit is 0.15 ns), and no capture pin sees more than 0.3 ns of
+skew from a register that talks to it. The release commit and tag are given under Release below.
 
-The block is **not signed off**: the sign-off run ends `SIGNOFF FAIL` (26 passed; failed:
-electrical; open: slack; it read the pending list of b0cd6ca, which had no row for the electrical
-item), and `make signoff` exits non-zero. Setup misses by 0.020 ns at the slow corner, at one of
-17,105 endpoints, from the sorter to the banks behind S2 (r20: -0.360 ns at 27, TNS -2.18 ns). The
-level loop itself meets setup at sign-off for the first time: its four stages read +0.103 ns
-together (r20: -0.645 ns). The LLR buffer macro's outputs `B_DOUT[10]` and `[11]` drive more than
-their load limit of 64 fF at the slow and typical corners (79.2 and 74.8 fF at slow). The own clock
-report fails twice: the level loop's registers spread over 0.263 ns of clock arrival against the
-specification's 0.15 ns, and one capture pin sees 0.318 ns of skew from a register that talks to
-it, against 0.3 ns. These four items are the rows of release 1.2's `signoff/pending`. Hold at every corner and
-mode, clock-pin slew, port skew, slew, fanout, DRC, LVS, routing, antennas, IR drop, power and every
-other check pass, and so does every other own check.
-`signoff run --release` on r22 gives `SIGNOFF FAIL` (27 passed; failed: slack, electrical); the
-record check passes.
-The release commit and tag are given under Release below.
-
-Main has changed since release 1.2: the ECO runs up to four passes, and buffers a macro output
-that is over its load limit (commits 564c1a9 and 5bc1f51). Run r23 ran main's ECO, finish, own
-checks and sign-off on copies of r22's databases up to the antenna stage
-(`runs/r23_eco_fourth_pass.rst`): the fourth pass took setup to +0.010 ns at the slow corner at
-sign-off (hold +0.031 ns), and no pin is over a slew, load or fanout limit. The sign-off command
-failed there only on its inputs of b0cd6ca (the pending row for setup, under which nothing fails
-any more, and r20's recorded figures). The own clock report fails on r23's layout as on r22's.
-Main's `signoff/pending` holds the two own clock-report rows alone. No `make signoff` of main from
-an empty build folder has run yet, and r23 is not a release.
+Release 1.2.1 is release 1.1's RTL (frozen at ca8eb84) in the layout of release 1.2 (run r22) up to
+the antenna stage, with a new ECO: it repairs in up to four passes, each timed on the extraction of
+the pass before, buffers a macro output over its load limit, brings the loop's registers into one
+window of 0.12 ns of late clock arrival, and moves a leaf buffer that it keeps for the slew towards
+its driver (specification, "Clock tree"; runs r23 and r24). Release 1.2 (run r22, tag `v1.2`)
+was not signed off: it missed setup by 0.020 ns, two LLR buffer macro outputs drove more than
+their load limit, and the own clock report failed on the loop's skew and one capture pin.
 
 ## Targets and results
 
-Figures come from run r22, release 1.2's `make signoff` (commit b0cd6ca, RTL of commit ca8eb84),
+Figures come from run r24, release 1.2.1's `make signoff` (commit d627082, RTL of commit ca8eb84),
 unless the row names another run. Records are in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput, cycles per burst | at most 400 | 360 | r22 (`goals`, bench `workload`) |
-| bench runs | all pass | 16 of 16 on the RTL | r22 (`bench`) |
-| coverage, lines and branches | 90% each | 100% and 100% | r22 (`coverage`) |
-| mutants caught | 85% of 30, 70% of 20 control | 28 of 30 (93.3%), 19 of 20 (95%) | r22 (`mutants`) |
-| synthesized cells | planned 110,000, at most 165,000 | 112,426 logic cells as the command counts them, buffers and ties aside (122,339 with them) | r22 (`size`) |
-| setup at slow corner, placed with ideal clocks | within 5% of 8.695 ns (-0.43 ns) | **-0.627 ns** in the loop (E2 to S1), the loop's four stages -1.641 ns together, the banks' input -0.532 ns | r22 (`make stage-table` on the placed database) |
-| setup at slow corner, after the tree (max RC) | | -0.418 ns (TNS -56.3 ns) | r22 (flow) |
-| setup at slow corner, global routes after repair (max RC) | | -0.624 ns (TNS -195.8 ns) | r22 (flow) |
-| setup at slow corner, routed, extracted | 0 | **-0.020 ns** (1 of 17,105 endpoints) | r22 (`slack`) |
-| level loop, four stages together at sign-off | 0 or more | met: +0.103 ns (E1 +0.025, E2 +0.030, E2 to S1 +0.023, S2 +0.025); the banks' input behind S2 -0.020 ns | r22 (`make stage-table`) |
-| hold, every corner and mode | 0 | met: +0.031 ns worst | r22 (`slack`) |
-| clock insertion and skew, `clk` registers, slow / fast | skew about 0.15 ns aimed at | mean 2.991 / 1.344 ns, spread 0.941 / 0.408 ns (the survivor banks' delay of about 0.7 ns is part of it by design) | r22 (clock report and `clocks`) |
-| level loop registers, clock spread at slow, the banks apart | at most 0.15 ns (specification, "Clock tree"; own clock report) | **0.263 ns** (gate means within 0.129 ns; the rest inside the gates' trees) | r22 (clock report) |
-| registers that talk, clock skew at slow | at most 0.3 ns (own clock report) | **1** of 8,368 capture pins over, 0.318 ns | r22 (clock report) |
-| clock-pin slew at typical | at most 150 ps | 50.2 ps | r22 (`clocks`) |
-| slew and capacitance | the libraries' limits | slew: no pin over (worst at slow 0.569 ns against 0.595 ns); capacitance: **2 pins over**, the LLR buffer macro's `B_DOUT[10]` and `[11]`, 79.2 and 74.8 fF at slow against 64 fF | r22 (`electrical`) |
-| global-route overflow | none | 0 gcells | r22 |
-| routing | no violation | 0 (detailed route in 5 iterations; the antenna and ECO routes clean in their first sessions) | r22 (`routing`) |
-| antennas | none | 0 nets | r22 (`antenna`) |
-| LVS | clean | 11 of 11 items pass | r22 (`lvs`) |
-| DRC | clean | the kit's main deck finds nothing | r22 (`drc`) |
-| utilization (cells and macros over the core) | 52% at placement | 49.7% at scan stitching (the floorplan check allows three points under); 52.9% on the final layout | r22 (floorplan check, `placement`) |
-| die, 3:2 | at most 2850 x 1900 um | 2850 x 1900 um (5.415 mm2) | r22 (`goals`) |
-| scan chains | eight, by domain | 7 x 1177 on `clk`, 1 x 75 on `pclk`; shift simulation passes | r22 (own checks) |
-| static IR drop | at most 3% per rail | 0.32% (3.81 mV) `VDD`, 0.28% (3.39 mV) `VSS`, at 97.40 mW | r22 (`ir`, `power`) |
-| Liberty models against the block | within 20 ps | 11.1 ps worst (slow), 6.5 ps (fast) | r22 (`make check-liberty`) |
-| hand-off SDC against the block's own SDC | within 1 ps | 0.05 ps worst over both modes and corners | r22 (`make check-handoff-sdc`) |
+| throughput, cycles per burst | at most 400 | 360 | r24 (`goals`, bench `workload`) |
+| bench runs | all pass | 16 of 16 on the RTL | r24 (`bench`) |
+| coverage, lines and branches | 90% each | 100% and 100% | r24 (`coverage`) |
+| mutants caught | 85% of 30, 70% of 20 control | 28 of 30 (93.3%), 19 of 20 (95%) | r24 (`mutants`) |
+| synthesized cells | planned 110,000, at most 165,000 | 112,426 logic cells as the command counts them, buffers and ties aside (122,339 with them) | r24 (`size`) |
+| setup at slow corner, placed with ideal clocks | within 5% of 8.695 ns (-0.43 ns) | **-0.627 ns** in the loop (E2 to S1), the loop's four stages -1.641 ns together, the banks' input -0.532 ns | r24 (`make stage-table` on the placed database) |
+| setup at slow corner, after the tree (max RC) | | -0.418 ns (TNS -56.3 ns) | r24 (flow) |
+| setup at slow corner, global routes after repair (max RC) | | -0.624 ns (TNS -195.8 ns) | r24 (flow) |
+| setup at slow corner, routed, extracted | 0 | met: +0.022 ns (sorter to the banks behind S2) | r24 (`slack`) |
+| level loop, four stages together at sign-off | 0 or more | met: +0.140 ns (E1 +0.031, E2 +0.030, E2 to S1 +0.025, S2 +0.055); the banks' input behind S2 +0.022 ns | r24 (`make stage-table`) |
+| hold, every corner and mode | 0 | met: +0.031 ns worst | r24 (`slack`) |
+| clock insertion and skew, `clk` registers, slow / fast | skew about 0.15 ns aimed at | mean 3.003 / 1.350 ns, spread 0.935 / 0.384 ns (the survivor banks' delay of about 0.7 ns is part of it by design) | r24 (clock report and `clocks`) |
+| level loop registers, clock spread at slow, the banks apart | at most 0.15 ns (specification, "Clock tree"; own clock report) | met: 0.130 ns (r22: 0.263 ns) | r24 (clock report) |
+| registers that talk, clock skew at slow | at most 0.3 ns (own clock report) | met: no capture pin over, widest 0.268 ns | r24 (clock report) |
+| clock-pin slew at typical | at most 150 ps | 114.4 ps, at the reader's `row[49]` behind its moved leaf buffer (r22: 50.2 ps) | r24 (`clocks`) |
+| slew and capacitance | the libraries' limits | no pin over; worst slew at slow 0.567 ns against 0.595 ns, worst load of a macro output 48.4 fF against 64 fF at typical | r24 (`electrical`) |
+| global-route overflow | none | 0 gcells | r24 |
+| routing | no violation | 0 (the detailed, antenna and ECO routes clean in their first sessions) | r24 (`routing`) |
+| antennas | none | 0 nets | r24 (`antenna`) |
+| LVS | clean | 11 of 11 items pass | r24 (`lvs`) |
+| DRC | clean | the kit's main deck finds nothing | r24 (`drc`) |
+| utilization (cells and macros over the core) | 52% at placement | 49.7% at scan stitching (the floorplan check allows three points under); 53.0% on the final layout | r24 (floorplan check, `placement`) |
+| die, 3:2 | at most 2850 x 1900 um | 2850 x 1900 um (5.415 mm2) | r24 (`goals`) |
+| scan chains | eight, by domain | 7 x 1177 on `clk`, 1 x 75 on `pclk`; shift simulation passes | r24 (own checks) |
+| static IR drop | at most 3% per rail | 0.32% (3.81 mV) `VDD`, 0.28% (3.39 mV) `VSS`, at 98.11 mW | r24 (`ir`, `power`) |
+| Liberty models against the block | within 20 ps | 11.2 ps worst (slow), 6.5 ps (fast) | r24 (`make check-liberty`) |
+| hand-off SDC against the block's own SDC | within 1 ps | 0.05 ps worst over both modes and corners | r24 (`make check-handoff-sdc`) |
 
 DRC runs the kit's main rules, as a release of this size does (`extra_rules = false` in the
 sign-off configuration); the extra rules were not run on this layout.
@@ -92,7 +74,7 @@ Closed:
   again for the level loop). On this RTL the bench passes all 16 runs on the locked vectors,
   coverage is 100% of lines and branches, and the bench catches 28 of 30 drawn mutants and 19 of 20
   in control logic. The gate-level runs, equivalence, RTL match, structure and crossings pass on
-  r22's netlists (all in r22's sign-off run).
+  r24's netlists (all in r24's sign-off run).
 - The interface's meeting requests and the reset cases each have a directed scenario or a check in
   the bench.
 - Constraints for the `func` and `shift` modes, with the `pclk` chain's scan ports on `pclk` and the
@@ -101,11 +83,14 @@ Closed:
 - The outline, 2850 x 1900 um, and the pin order, written once and read by the floorplan.
 - Eight scan chains stitched by location, port buffers on every data, reset and scan port, and a
   shift simulation through each chain.
-- A routed layout with no routing violation, antenna, DRC or LVS fault, hold met everywhere, no
-  pin over a slew or fanout limit, no clock pin over its slew limit, the level loop's four stages
-  meeting setup, and the IR drop and power within their limits (r22).
+- Sign-off: release 1.2.1's layout (r24) ends `SIGNOFF PASS` in `make signoff` and in
+  `signoff run --release`, with setup and hold met at every corner and mode, no pin over a slew,
+  load or fanout limit, no clock pin over its slew limit, no routing violation, antenna, DRC or LVS
+  fault, and the IR drop and power within their limits. `signoff/pending` is empty.
+- The level loop's clock: its registers, the banks apart, within 0.130 ns of each other at the
+  slow corner, and no pair of registers that talk more than 0.3 ns apart (own clock report, r24).
 - Hand-off views (`make handoff`): GDS, LEF abstract, netlist, SPEF, Liberty models at the slow and
-  fast corners and the chip's SDC of each mode, built in r09, r12, r17, r20 and r22.
+  fast corners and the chip's SDC of each mode, built in r09, r12, r17, r20, r22 and r24.
 - Own checks that the sign-off command does not make: proofs (SBY) that every tree register holds in
   the cycle after a stall, that the S1 registers never load in the cycle after the E2 registers, and
   that the pass-through delays by exactly two cycles, a four-state
@@ -114,35 +99,18 @@ Closed:
   order file, the Liberty models against the block's own port timing, and the hand-off SDC against
   the block's own SDC.
 
-Open (release 1.2, run r22; each is a row of release 1.2's `signoff/pending`, and main keeps the two
-own clock-report rows):
-- Setup at the slow corner, -0.020 ns in r22 at one of 17,105 endpoints, from the sorter's
-  `child_largest[12]` to the banks' `bank_path[127]`, the path into the banks behind S2 (r20:
-  -0.360 ns at 27, TNS -2.18 ns; r12: -1.499 ns at 419). The level loop itself meets setup at
-  sign-off: its four stages read +0.103 ns together and each is positive, where they read -1.641 ns
-  after placement, -1.490 ns after the tree and -2.071 ns on the global routes. Three attempts
-  missed setup: closure by the flow (r08 to r13); the loop's RTL and a tree built by level for
-  release 1.1 (r14 to r20); and for release 1.2 the loop's own clock branch with an ECO that repairs
-  in passes on its own extraction (r21, r22). What limits it now: the ECO stops after three passes,
-  and r22's third pass still gained 0.063 ns. A fourth pass on r22's database (4 threads) resized
-  one cell and read +0.023 ns with no failing endpoint on its own extraction. Main's ECO runs four
-  passes, and on r22's layout (run r23) met setup at sign-off by +0.010 ns.
-- Capacitance: the LLR buffer macro's outputs `B_DOUT[10]` and `[11]` drive 79.2 and 74.8 fF at the
-  slow corner (71.1 and 67.1 fF at typical), against the macro's limit of 64 fF. Each drives one
-  gate of the LLR output over a long route, and release 1.2's ECO sizes or buffers standard-cell
-  drivers only (r20 had no pin over). Main's ECO buffers such a pin at the macro; r23 has no pin
-  over.
-- The own clock report's limit of 0.15 ns on the level loop's registers (the banks apart): 0.263 ns
-  on r22's final layout (r21 0.495 ns, r20 0.382 ns). The gates' means are within 0.129 ns of each
-  other; the rest is the spread inside the gates' own trees, which nothing in the flow balances
-  yet.
-- The own clock report's talking-skew limit of 0.3 ns: one capture pin over on r22's layout, the
-  reader's `row[49]` at 0.318 ns against level macro L1's read clock, whose leaf buffer the ECO
-  kept for its clock-pin slew (r21: 162 pins; r20: none).
+Open (release 1.2.1, run r24; none of them is an item of the sign-off command, and
+`signoff/pending` is empty):
+- The leaf buffer that the ECO moved towards its driver gives the reader's `row[49]` the block's
+  worst clock-pin slew, 0.158 ns at slow and 114.4 ps at typical against the sign-off limit of
+  150 ps (r22: 50.2 ps at typical). The ECO judges the move on a placement estimate (0.083 ns) and
+  does not check the routed slew, so another layout could put such a pin over the limit.
+- The setup margin is small: +0.022 ns at the slow corner after the ECO's fourth pass, which gained
+  0.002 ns; the worst path is still the sorter's `child_largest` into a bank's `bank_path` (r24).
 - The placed design reads 49.7% utilization at the fixed 2850 x 1900 um outline, 2.3 points under
   the 52% target (the floorplan check allows three under and one over).
-- Three drawn mutants survive the bench (r22's mutants run, the same three as r20's; the check
-  passes its bars, so they have no pending row). The tests that would catch two of them are not yet in the bench.
+- Three drawn mutants survive the bench (r24's mutants run, the same three as r20's and r22's; the
+  check passes its bars, so they have no pending row). The tests that would catch two of them are not yet in the bench.
   - `eq_level_reader.sv` line 55, `threshold_minus4[0]` stuck at 0: equivalent at every port. The
     value is minus four times the diagonal, so its two low bits are always 0. The sign-off
     command's own equivalence proof of this mutant ran out of time on the flat design.
@@ -185,7 +153,7 @@ against the block, which builds the hand-off views), writes the IR sources from 
 `signoff run signoff/greenshank_eq.toml` in full (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`
 from that run). Each stage saves a database in `build/flow/`, and
 a stage is redone when the content of its inputs changes. `THREADS` (default 8) is pinned in every
-stage so runs repeat exactly (r17 repeated r15 to the last digit, and r20 repeated r18's stages from the tree to the ECO). It is part of every stage's
+stage so runs repeat exactly (r17 repeated r15 to the last digit, r20 repeated r18's stages from the tree to the ECO, and r24 repeated r22's up to the antenna stage). It is part of every stage's
 stamp, so any target that depends on a database, `make pin-tables` too, redoes every stage when it
 is run in a build with another `THREADS`.
 
@@ -230,6 +198,14 @@ signal port's setup and hold slack on the flat routed block within 1 ps).
 | `runs/` | run table and records |
 
 ## Release
+
+Release 1.2.1 is the commit tagged `v1.2.1`: the flow, constraints, RTL, sign-off configuration
+and empty pending list of commit d627082, from which run r24's `make signoff` ran in a fresh clone
+with an empty build folder, with that run's records (`runs/signoff.csv` written by it), this README,
+the specification's clock-tree figures and the integration notes updated to r24. It is release
+1.1's RTL in release 1.2's layout with a new ECO, and it replaces release 1.2's layout. The block
+is signed off at 1.2.1. It is 1.2.1 and not 1.2 because tag `v1.2` already names release 1.2
+(commit f21266f, not signed off) and stays where it is.
 
 Release 1.2 is commit f21266f (tag `v1.2`): the flow, constraints, RTL and sign-off configuration of
 commit b0cd6ca, from which run r22's `make signoff` ran in a fresh clone with an empty build folder,
