@@ -143,8 +143,8 @@ on the stitched database, `make scan-sim`, `make formal` (the short proofs) and 
 flow and the checks on its database form one lane, and the model and function checks and the proofs
 and four-state run go in two lanes beside it. Each step writes its log to `build/ci/`. The run ends
 with a summary of every step and the last lines of each failed step's log, prints
-`N passed, M failed` and exits non-zero on any failure. A run on a clean clone of commit f21266f
-(release 1.2) took 15.2 minutes on 15 cores (9 passed, 0 failed), with the flow lane the longest.
+`N passed, M failed` and exits non-zero on any failure. A run on a clean clone of commit 97efc66
+(release 1.2.1) took 12.9 minutes on 15 cores (9 passed, 0 failed), with the flow lane the longest.
 
 `make signoff` builds everything from the sources to GDS (stages `cts`, `groute`, `route`,
 `antenna`, `eco` and `finish` after `stitch`), then runs the own checks (floorplan and scan targets,
@@ -199,7 +199,7 @@ signal port's setup and hold slack on the flat routed block within 1 ps).
 
 ## Release
 
-Release 1.2.1 is the commit tagged `v1.2.1`: the flow, constraints, RTL, sign-off configuration
+Release 1.2.1 is commit 97efc66 (tag `v1.2.1`): the flow, constraints, RTL, sign-off configuration
 and empty pending list of commit d627082, from which run r24's `make signoff` ran in a fresh clone
 with an empty build folder, with that run's records (`runs/signoff.csv` written by it), this README,
 the specification's clock-tree figures and the integration notes updated to r24. It is release
