@@ -141,8 +141,9 @@ module eq_list_path
   assign llr_word_written = llrbuf_write_enable;
 
   // The LLR unit takes the first entry of each list as the least metric, so lists must come sorted.
+  // Like every assertion of the design, this one rests in reset and in shift.
   for (genvar j = 1; j < LIST_SIZE; j++) begin : g_order
-    list_sorted : assert property (@(posedge clk)
+    list_sorted : assert property (@(posedge clk) disable iff (!rst_n || scan_en)
       !block_valid || block_list[j*ENTRY_WIDTH +: METRIC_WIDTH] >= block_list[(j-1)*ENTRY_WIDTH +: METRIC_WIDTH]);
   end
 

@@ -70,8 +70,9 @@ module eq_list_writer
     assign pending[s] = pending_q;
 
     // A slot's block end may meet the last write of its previous list, because that entry leaves the
-    // register in the same edge as the load.
-    hold_overflow : assert property (@(posedge clk)
+    // register in the same edge as the load. Like every assertion of the design, this one rests in
+    // reset and in shift.
+    hold_overflow : assert property (@(posedge clk) disable iff (!rst_n || scan_en)
       !hold_load[s] || !pending[s] || (write_last && write_slot == 1'(s)));
   end
 
