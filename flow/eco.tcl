@@ -221,16 +221,22 @@ puts [format "ECO: loop registers from %.3f-%.3f to %.3f-%.3f ns, %d leaf buffer
   {*}$loop_span_before {*}$loop_span_after $loop_leaves $loop_buffers]
 set stages_trimmed [loop_stage_setup]
 
+# Pairs across the banks' boundary are judged on their skew less the banks' measured offset over the
+# rest of the loop (talk_bank_mode in flow/talk_skew.tcl), as the clock report judges them, so the
+# step also delays early registers that talk to the banks or are read from them.
+set ::talk_bank_mode offset
 set talk_buffers [delay_early_registers 0.24 0.1 3 $loop_gates extracted eco_talk]
 set moved_pins [move_late_pins_off_leaf_buffers 0.24 0.1 $loop_gates]
 incr moved_pins [move_kept_leaf_buffers 0.24 0.1 $loop_gates]
 incr talk_buffers [delay_early_registers 0.24 0.1 2 $loop_gates extracted eco_talk]
 puts "ECO: $talk_buffers clock buffers ahead of early registers that talk, $moved_pins late clock pins\
   moved off their leaf buffers"
+puts [format "ECO: banks' clock offset over the rest of the loop %.3f ns at the talk step's last reading" $::talk_bank_offset]
 
 # Loop stages across the stage balance and the talk step
 set channel [open $build_dir/reports/8_2_eco_talk_stages.rpt w]
-puts $channel "worst setup slack of the level loop's stages across the ECO's stage balance and talk step, slow corner, extracted routes"
+puts $channel "worst setup slack of the level loop's stages, slow corner, extracted routes: before the ECO's clock steps,\
+  after the arm trim and the loop window (trimmed), and after the talk step (after)"
 puts $channel "$loop_links links of the loop's arms changed;\
   $talk_buffers clock buffers added, $moved_pins clock pins moved off their leaf buffers"
 puts $channel [format "%-8s %9s %9s %9s %9s %9s" stage registers before_ns trimmed_ns after_ns change_ns]

@@ -117,12 +117,46 @@ proc early_sources {net threshold} {
   return $found
 }
 
+# The survivor banks are clocked late on purpose (flow/cts.tcl). With talk_bank_mode "apart" a pair
+# between a bank register and a register outside the banks is not judged, as at the tree stage,
+# where the banks' delay is still being set. With "offset" the banks' offset over the rest of the
+# level loop is measured at each reading, as the mean slow arrival of the bank registers less that
+# of the other loop registers, and taken off every bank clock pin's arrival, so that such a pair is
+# judged on its skew less the offset, signed, as the clock report judges it.
+set talk_bank_mode apart
+set talk_bank_offset ""
+
 proc measure_talk {} {
-  global talk_group talk_arrival talk_span_of
+  global talk_group talk_arrival talk_span_of talk_bank_mode talk_bank_offset loop_gates
   array unset talk_arrival
   array unset talk_span_of
   dict for {clock_pin group} $talk_group {
     set talk_arrival($clock_pin) [get_property [get_pins $clock_pin] arrival_max_rise]
+  }
+  set talk_bank_offset ""
+  if {$talk_bank_mode ne "offset"} return
+  set banks {}
+  set rest {}
+  dict for {clock_pin group} $talk_group {
+    if {[string match *u_bank_gate* $group]} {
+      lappend banks $talk_arrival($clock_pin)
+      continue
+    }
+    foreach pattern $loop_gates {
+      if {[string match $pattern $group]} {
+        lappend rest $talk_arrival($clock_pin)
+        break
+      }
+    }
+  }
+  if {![llength $banks] || ![llength $rest]} {
+    error "talk skew: no bank or no other loop register to measure the banks' offset on"
+  }
+  set talk_bank_offset [expr {[tcl::mathop::+ {*}$banks] / [llength $banks] - [tcl::mathop::+ {*}$rest] / [llength $rest]}]
+  dict for {clock_pin group} $talk_group {
+    if {[string match *u_bank_gate* $group]} {
+      set talk_arrival($clock_pin) [expr {$talk_arrival($clock_pin) - $talk_bank_offset}]
+    }
   }
 }
 
@@ -226,7 +260,7 @@ proc talk_setup {} {
 # Pairs of clock pins that talk further apart than a limit, on the arrivals of the last
 # measure_talk: a flat list of excess over the limit, early pin and late pin
 proc talk_pairs_over {limit} {
-  global talk_group talk_captures talk_arrival talk_visited
+  global talk_group talk_captures talk_arrival talk_visited talk_bank_mode
   set found {}
   foreach capture $talk_captures {
     lassign $capture iterm capture_pin
@@ -243,8 +277,8 @@ proc talk_pairs_over {limit} {
     }
     foreach {excess pin other} $pairs {
       if {$excess <= 0} continue
-      # A bank and a register outside the banks are apart by design
-      if {[string match *u_bank_gate* [dict get $talk_group $pin]] \
+      # A bank and a register outside the banks are apart by design (talk_bank_mode above)
+      if {$talk_bank_mode eq "apart" && [string match *u_bank_gate* [dict get $talk_group $pin]] \
         != [string match *u_bank_gate* [dict get $talk_group $other]]} continue
       lappend found $excess $pin $other
     }

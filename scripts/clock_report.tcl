@@ -212,11 +212,13 @@ proc source_span {net} {
   return $span
 }
 
-# Registers that talk must see at most this skew at the slow corner. A register clocked late on
-# purpose widens the limit by its delay wherever it talks to a register outside its own delay: the
-# survivor banks sit behind about 1 ns of delay cells (the clock tree stage's useful skew).
+# Registers that talk must see at most this skew at the slow corner, either way. The survivor banks
+# are clocked late on purpose (the clock tree stage's useful skew). Their offset over the rest of the
+# level loop is measured below, as the mean slow arrival of the bank registers less that of the other
+# loop registers, and a pair between a bank register and a register outside the banks is judged on
+# its skew less that offset, signed.
 set talk_skew_limit 0.3
-set deliberate_delays {*u_bank_gate* 1.1}
+set deliberate_delays {*u_bank_gate*}
 
 # A clock-path slew limit in the constraints, if they set one
 set sdc_text [read [open $func_sdc]]
@@ -321,6 +323,12 @@ foreach clock {clk pclk} {
     puts $line
   }
 
+  # Offset of each deliberately delayed class of registers, measured below for the banks
+  set delay_offset [dict create "" 0.0]
+  foreach pattern $deliberate_delays {
+    dict set delay_offset $pattern 0.0
+  }
+
   # Level loop by class of clock gate (every lane's E1 together, and so on). The banks are held
   # apart from the rest of the loop because their deliberate delay is not skew.
   if {$clock eq "clk"} {
@@ -339,7 +347,7 @@ foreach clock {clk pclk} {
         set means {}
         foreach group $class_groups {
           set part loop
-          foreach delay_pattern [dict keys $deliberate_delays] {
+          foreach delay_pattern $deliberate_delays {
             if {[string match $delay_pattern $group]} {
               set part delayed
             }
@@ -394,13 +402,28 @@ foreach clock {clk pclk} {
         fail $miss
       }
     }
+
+    # The banks' offset: mean slow arrival of the bank registers less that of the other loop registers
+    if {[dict exists $loop_times slow,loop] && [dict exists $loop_times slow,delayed]} {
+      set means {}
+      foreach part {loop delayed} {
+        set times [lmap entry [dict get $loop_times slow,$part] {lindex $entry 0}]
+        lappend means [expr {[::tcl::mathop::+ {*}$times] / [llength $times]}]
+      }
+      set offset [expr {[lindex $means 1] - [lindex $means 0]}]
+      dict set delay_offset [lindex $deliberate_delays 0] $offset
+      puts [format "  banks' clock offset at slow: %.3f ns over the rest of the level loop (%.3f against %.3f ns);\
+        pairs across it are judged on their skew less it" $offset [lindex $means 1] [lindex $means 0]]
+    } else {
+      fail "clock $clock: the banks' offset cannot be measured"
+    }
   }
 
   # Skew between registers that talk, from each register D pin and SRAM input back through logic
   array unset delay_class
   dict for {name group} $group_of {
     set delay_class($name) ""
-    foreach pattern [dict keys $deliberate_delays] {
+    foreach pattern $deliberate_delays {
       if {[string match $pattern $group]} {
         set delay_class($name) $pattern
       }
@@ -433,15 +456,10 @@ foreach clock {clk pclk} {
       set worst ""
       dict for {class range} $span {
         lassign $range low low_source high high_source
-        set allowed $talk_skew_limit
-        dict for {pattern delay} $deliberate_delays {
-          if {($class eq $pattern) != ($delay_class($name) eq $pattern)} {
-            set allowed [expr {$allowed + $delay}]
-          }
-        }
+        set intended [expr {[dict get $delay_offset $delay_class($name)] - [dict get $delay_offset $class]}]
         foreach {time source} [list $low $low_source $high $high_source] {
-          set skew [expr {abs($capture_time - $time)}]
-          set entry [list [expr {$skew - $allowed}] $skew $source $time $name/$pin_name $capture_time $group]
+          set skew [expr {$capture_time - $time - $intended}]
+          set entry [list [expr {abs($skew) - $talk_skew_limit}] $skew $source $time $name/$pin_name $capture_time $group]
           if {$worst eq "" || [lindex $entry 0] > [lindex $worst 0]} {
             set worst $entry
           }
@@ -459,7 +477,8 @@ foreach clock {clk pclk} {
     }
   }
   puts "  talking pairs at slow: $captures register D pins and SRAM inputs reached from registers,\
-    $over over their limit, the widest:"
+    $over over their limit of $talk_skew_limit ns either way (capture less source, less the banks' offset\
+    where one side is a bank register), the widest:"
   foreach entry [lrange $worst_pairs 0 4] {
     lassign $entry excess skew source source_time capture capture_time
     puts [format "    %.3f ns (%+.3f) %s at %.3f ns -> %s at %.3f ns" \
