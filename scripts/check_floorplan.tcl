@@ -35,7 +35,7 @@ verdict "die aspect 3:2 within 1%" [expr {abs($aspect / 1.5 - 1.0) <= 0.01}] \
   [format "%.1f x %.1f um, ratio %.4f" $die_width $die_height $aspect]
 set core_width [microns [$core dx]]
 set core_height [microns [$core dy]]
-verdict "core width at least 2250 um" [expr {$core_width >= 2250.0}] [format "%.1f x %.1f um" $core_width $core_height]
+verdict "core width at least 2257 um" [expr {$core_width >= 2257.0}] [format "%.1f x %.1f um" $core_width $core_height]
 
 # Utilization: standard cells and macros over the core
 set cell_area 0.0
