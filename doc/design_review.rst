@@ -84,8 +84,9 @@ run compares the LLR stream with the model's vectors word for word.
        their buffers nearly fill while about 180 nets must pass.
      - minor
      - The registers stand at the gap mouths, and the core is at least 2257 um wide.
-     - floorplan check in CI (core width); the placement of the registers at the gap mouths is
-       not built yet
+     - floorplan check in CI (core at least 2257 um wide); the placement stage places and locks
+       the 129 registers of each pass-through stage at the mouth of its gap before global
+       placement, and stops if it does not find them; no check reads their places back
    * - R10
      - Completions alternate about 144 and 576 cycles apart, so a single interval gives a false
        pass or a false fail.

@@ -368,8 +368,10 @@ deck checks it as a recommended rule, so a precheck run or a run with ``--no_rec
 The block's static IR drop is judged with ideal sources where the chip's TopMetal2 straps cross the
 TopMetal1 straps. The chip's TopMetal2 straps are assumed to run horizontally at a pitch of 100 um
 across the whole block, with the first one 50 um above the block's lower edge (y = 50 um, 150 um and
-so on, 19 lines over the 1900 um outline). Each line crossing a TopMetal1 strap gives one source on
-the strap's center line. The block's limit is 3% per rail from those crossings to the cells. The
+so on, 19 positions over the 1900 um outline), and with a ``VDD`` line and a ``VSS`` line at each of
+the 19 positions. Each line crossing a TopMetal1 strap of its net gives one source on the strap's
+center line, so every strap has 19 sources. A grid whose nets alternate from one position to the
+next gives each rail half the sources, and the block's figure does not hold for it. The block's limit is 3% per rail from those crossings to the cells. The
 drop in the chip's own grid down to TopMetal2 adds to this, so the chip must budget it apart from
 the block's 3%. A coarser TopMetal2 pitch over the block makes the block's figure invalid.
 

@@ -205,7 +205,8 @@ LLR stream words
 
 Bursts leave in the order in which their first words arrived. Each leaves as one header word
 followed by 144 LLR words, level 0 first. A header leaves only once its burst's framing is final, so
-its flags are always right. Discarded words produce no output.
+its flags are always right. The header can leave before its burst enters the tree, so its LLR words
+can follow after a pause. Discarded words produce no output.
 
 Header word:
 
@@ -336,7 +337,9 @@ After a reset is released, its synchronizer holds the domain for two more edges 
   before the reset until the first status transfer after it.
 * After an APB reset, CONFIG reads its defaults at once. The core keeps its active settings until
   the next settings transfer brings the defaults, within 20 ``pclk`` cycles after ``pready`` rises.
-  A CONFIG write in that time reaches the core as any other write does.
+  A CONFIG write in that time reaches the core as any other write does. A CONFIG write less than
+  20 ``pclk`` cycles before ``presetn`` is asserted may never reach the core, which then keeps its
+  earlier settings until the defaults arrive.
 * A burst cut by a core reset is lost, on both streams. The LLR stream may stop in the middle of a
   burst, and the next word after the reset is a header.
 

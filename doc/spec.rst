@@ -563,6 +563,8 @@ restarted neighbor never hangs the tree and the framing realigns at the next fir
   are set, and the same word then starts the next burst. It is held, not lost.
 * A word with the last flag at level c < 143 is stored as level c, and padding rows fill c+1 to 143.
   The burst is short, as above.
+* A word with both flags closes the current burst as a first flag does and then forms a one-word
+  short burst.
 * The word stored as level 143 completes the burst. If it lacks the last flag, the header flag
   *long* and the sticky bit are set, and the level input returns to idle and discards until the
   next first flag.
