@@ -250,7 +250,9 @@ module greenshank_eq_tb;
     return text;
   endfunction
 
-  // Clocks
+  // Clocks; in shift (shift_clocks set) both run at 25 MHz, pclk a copy of clk
+  bit            shift_clocks = 1'b0;
+
   initial begin : core_clock
     real period_ns;
     int unsigned high_ps;
@@ -261,8 +263,13 @@ module greenshank_eq_tb;
     high_ps = clk_period_ps / 2;
     low_ps = clk_period_ps - high_ps;
     forever begin
-      #(low_ps * 1ps) clk = 1'b1;
-      #(high_ps * 1ps) clk = 1'b0;
+      if (shift_clocks) begin
+        #(20ns) clk = 1'b1;
+        #(20ns) clk = 1'b0;
+      end else begin
+        #(low_ps * 1ps) clk = 1'b1;
+        #(high_ps * 1ps) clk = 1'b0;
+      end
     end
   end
 
@@ -270,7 +277,12 @@ module greenshank_eq_tb;
   initial begin : apb_clock
     #(3137ps);
     forever begin
-      #(10ns) pclk = ~pclk;
+      if (shift_clocks) begin
+        @(clk);
+        pclk = clk;
+      end else begin
+        #(10ns) pclk = ~pclk;
+      end
     end
   end
 
@@ -300,8 +312,10 @@ module greenshank_eq_tb;
     $display("  lvl_valid %0b lvl_ready %0b llr_valid %0b llr_ready %0b", lvl_valid, lvl_ready, llr_valid, llr_ready);
   endfunction
 
-  // Pass-through: random every cycle, checked two cycles later through everything
+  // Pass-through: random every cycle, checked two cycles later through everything but shift, in
+  // which a netlist's pass-through flops take the chain
   logic [128:0] pass_history [4];
+  int           pass_rest = 0;
 
   always @(posedge clk) begin
     logic [1:0] now;
@@ -309,7 +323,11 @@ module greenshank_eq_tb;
     now = cycle[1:0];
     earlier = now - 2'd2;
     pass_history[now] = {pass_in_valid, pass_in_data};
-    if (cycle >= 2) begin
+    if (scan_en !== 1'b0) begin
+      pass_rest = 2;
+    end else if (pass_rest > 0) begin
+      pass_rest--;
+    end else if (cycle >= 2) begin
       if ({pass_out_valid, pass_out_data} !== pass_history[earlier]) begin
         fail($sformatf("pass-through: expected %0b/%032h, got %0b/%032h",
                        pass_history[earlier][128], pass_history[earlier][127:0], pass_out_valid, pass_out_data));
@@ -577,6 +595,16 @@ module greenshank_eq_tb;
     expect_next = expect_next + BURST_WORDS * bursts;
     $display("case %s: %0d level words, %0d bursts", name, words, bursts);
     return c;
+  endfunction
+
+  // A case already loaded in this run, else loaded now
+  function automatic int loaded_case(input string name);
+    for (int c = 0; c < case_count; c++) begin
+      if (case_name[c] == name) begin
+        return c;
+      end
+    end
+    return load_case(name);
   endfunction
 
   function automatic int burst_end(input int c, input int b);
@@ -1386,7 +1414,88 @@ module greenshank_eq_tb;
       fail($sformatf("only %0d workload bursts were sent wholly after a reset", b));
     end
     core_reset_sweep();
+    config_across_core_reset(loaded_case("clip"));
     finish_traffic();
+  endtask
+
+  // rst_n released one skew after a clk edge, with a burst offered at once, so that its first word is
+  // taken at the edge where lvl_ready rises
+  task automatic release_core_with_burst(input int c, input int b);
+    next_clk();
+    rst_n = 1'b1;
+    send_burst(c, b);
+  endtask
+
+  // CONFIG written while rst_n is held, or just before it is asserted, and a burst offered at the
+  // release. Its first word is taken 20 pclk cycles or more after the write, so every word must be
+  // computed with the written value. Bursts of the clip case whose settings give LLRs that differ
+  // from the defaults' and from each other's:
+  // * boot order: both resets, presetn released, CONFIG written 12 to 21 pclk cycles after pready
+  //   rises, rst_n released 25 to 45 pclk cycles after the write;
+  // * in operation: a first value, rst_n asserted 30 pclk cycles after it, a second value written 4 to
+  //   24 pclk cycles after that, rst_n released 25 to 65 pclk cycles after the second write;
+  // * just before the reset: rst_n asserted 0.1 to 3 pclk cycles after the write and held 21 to 40
+  //   pclk cycles, with the write swept over twelve pclk cycles, the length of a settings transfer.
+  task automatic config_across_core_reset(input int c);
+    int usable [8] = '{1, 2, 3, 5, 6, 7, 9, 11};
+    int b;
+    int first;
+    for (int k = 0; k < 3; k++) begin
+      b = usable[k];
+      wait_outputs_done();
+      next_clk();
+      rst_n = 1'b0;
+      presetn = 1'b0;
+      status_previous_valid = 1'b0;
+      current_config = CONFIG_DEFAULT;
+      next_clk();
+      core_reset_seen();
+      repeat (4) next_pclk();
+      presetn = 1'b1;
+      do begin
+        next_pclk();
+      end while (pready !== 1'b1);
+      repeat (12 + random_test() % 10) next_pclk();
+      apb_write(ADDR_CONFIG, case_settings[c][b], 1'b0);
+      current_config = case_settings[c][b];
+      repeat (25 + random_test() % 21) next_pclk();
+      $display("boot order: CONFIG %08h written with rst_n held, rst_n released at cycle %0d", current_config, cycle);
+      release_core_with_burst(c, b);
+    end
+    for (int k = 0; k < 3; k++) begin
+      b = usable[3 + k];
+      first = usable[(6 + k) % 8];
+      wait_outputs_done();
+      program_settings(case_settings[c][first]);
+      repeat (10) next_pclk();
+      next_clk();
+      rst_n = 1'b0;
+      next_clk();
+      core_reset_seen();
+      repeat (4 + random_test() % 21) next_pclk();
+      apb_write(ADDR_CONFIG, case_settings[c][b], 1'b0);
+      current_config = case_settings[c][b];
+      repeat (25 + random_test() % 41) next_pclk();
+      $display("in operation: CONFIG %08h, then %08h written with rst_n held, rst_n released at cycle %0d",
+               case_settings[c][first], current_config, cycle);
+      release_core_with_burst(c, b);
+    end
+    for (int k = 0; k < 24; k++) begin
+      b = usable[k % 8];
+      first = usable[(k + 4) % 8];
+      wait_outputs_done();
+      program_settings(case_settings[c][first]);
+      repeat (k % 12) next_pclk();
+      apb_write(ADDR_CONFIG, case_settings[c][b], 1'b0);
+      current_config = case_settings[c][b];
+      #(1ns + 1ns * (random_test() % 59));
+      rst_n = 1'b0;
+      next_clk();
+      core_reset_seen();
+      repeat (21 + random_test() % 20) next_pclk();
+      release_core_with_burst(c, b);
+    end
+    wait_outputs_done();
   endtask
 
   // Both resets, CONFIG written at once, then rst_n alone 0 to 95 clk cycles after the write, so that
@@ -1483,7 +1592,60 @@ module greenshank_eq_tb;
     check_status();
 
     apb_reset_sweep(workload);
+    status_across_apb_reset(workload);
     finish_traffic();
+  endtask
+
+  // presetn asserted while a burst still has 3 to 12 LLR words to send and released 40 to 80 pclk
+  // cycles after its last word. STATUS is then read back to back from the first cycle with pready high:
+  // each read is 0 until the first status transfer lands, and from then on the core's state with
+  // that burst counted (interface specification, STATUS and Settings and status latency).
+  task automatic status_across_apb_reset(input int workload);
+    logic [31:0] expected;
+    logic [31:0] value;
+    logic error;
+    int e;
+    int left;
+    bit landed;
+    for (int k = 0; k < 4; k++) begin
+      prepare_settings(workload, k, 1'b0);
+      wait_outputs_done();
+      e = entry_count;
+      send_burst(workload, k);
+      left = 3 + random_test() % 10;
+      while (!(current_entry == e && current_level >= LEVELS - left)) begin
+        next_clk();
+      end
+      presetn = 1'b0;
+      status_previous_valid = 1'b0;
+      current_config = CONFIG_DEFAULT;
+      while (entry_state[e] != COMPLETE) begin
+        next_clk();
+      end
+      repeat (40 + random_test() % 41) next_pclk();
+      presetn = 1'b1;
+      expected = {bursts_since_reset[15:0], 12'd0, 1'b1, seen_discard, seen_long, seen_short};
+      do begin
+        next_pclk();
+      end while (pready !== 1'b1);
+      landed = 1'b0;
+      for (int i = 0; i < 15; i++) begin
+        apb_setup(1'b0, ADDR_STATUS, 32'd0);
+        next_pclk();
+        apb_access(1'b0, ADDR_STATUS, value, error);
+        if (error !== 1'b0) begin
+          fail($sformatf("STATUS read %0d after presetn: pslverr is set", i));
+        end else if (value === expected) begin
+          landed = 1'b1;
+        end else if (landed || value !== 32'd0) begin
+          fail($sformatf("STATUS read %0d after presetn, released %0d words after the burst's last word was sent: %08h, expected %s%08h",
+                         i, left, value, landed ? "" : "0 or ", expected));
+        end
+      end
+      if (!landed) begin
+        fail($sformatf("STATUS still reads 0 in the 15th read after presetn, expected %08h", expected));
+      end
+    end
   endtask
 
   // Both resets, CONFIG written at once, then presetn alone 0 to 31 pclk cycles after the write, so that
@@ -1627,6 +1789,54 @@ module greenshank_eq_tb;
     next_clk();
   endtask
 
+  // Scan shift with two bursts in the tree: each reset pulsed for 3 to 5 cycles of its clock in test
+  // mode, two bursts offered, 350 clk cycles run, then both clocks at 25 MHz from one source and
+  // scan_en high for 40 cycles, with scan_in random. Shift opens every clock gate, so no design
+  // assertion may fire. Outputs and port checks rest from the shift to the resets that follow it,
+  // which are asserted before scan_en falls.
+  task automatic shift_with_bursts_in_tree(input int workload);
+    fork
+      begin
+        next_clk();
+        rst_n = 1'b0;
+        repeat (3 + random_test() % 3) next_clk();
+        rst_n = 1'b1;
+      end
+      begin
+        next_pclk();
+        presetn = 1'b0;
+        repeat (3 + random_test() % 3) next_pclk();
+        presetn = 1'b1;
+      end
+    join
+    core_reset_seen();
+    current_config = CONFIG_DEFAULT;
+    repeat (RESET_WAIT_PCLK) next_pclk();
+    next_clk();
+    send_bursts(workload, 2, 4, 1'b0);
+    repeat (350) next_clk();
+    checks_enabled = 1'b0;
+    ignore_outputs = 1'b1;
+    shift_clocks = 1'b1;
+    repeat (4) next_clk();
+    scan_en = 1'b1;
+    for (int i = 0; i < 40; i++) begin
+      scan_in = 8'(random_test());
+      next_clk();
+    end
+    $display("shift: 40 cycles at 25 MHz with two bursts in the tree, to cycle %0d", cycle);
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    next_clk();
+    scan_en = 1'b0;
+    scan_in = '0;
+    shift_clocks = 1'b0;
+    repeat (2) next_clk();
+    core_reset_seen();
+    checks_enabled = 1'b1;
+    progress_cycle = cycle;
+  endtask
+
   task automatic test_reset_both();
     int workload;
     int first;
@@ -1669,7 +1879,9 @@ module greenshank_eq_tb;
     send_bursts(workload, 16, case_bursts[workload], 1'b0);
     wait_outputs_done();
     check_status();
+    shift_with_bursts_in_tree(workload);
     set_test_mode(1'b0);
+    send_bursts(workload, 0, 2, 1'b0);
     finish_traffic();
     checked = 0;
     for (int e = 0; e < entry_count; e++) begin
