@@ -117,8 +117,11 @@ run compares the LLR stream with the model's vectors word for word.
    * - S2
      - The first burst after a core reset alone would use the default settings rather than CONFIG.
      - serious
-     - No burst enters the tree until the first settings transfer since the core reset.
-     - ``reset_core``
+     - No burst enters the tree until the core has copied a settings transfer that started after
+       the core reset: the core copies only a request that it has seen rise, and acknowledges one
+       that waited through the reset without a copy.
+     - ``reset_core``: a burst after a core reset alone; CONFIG written with ``rst_n`` held, at
+       boot and in operation, or 0.1 to 3 ``pclk`` cycles before it, with a burst at the release
    * - S3
      - A header could leave before its burst's framing error is known.
      - serious

@@ -345,10 +345,17 @@ After a reset is released, its synchronizer holds the domain for two more edges 
 
 Either reset can fall in any cycle of a settings or a status transfer. The side that stays out of
 reset then completes the transfer or waits for the next one, and it never copies data that is
-changing. The bounds above hold whichever cycle the reset meets. A transfer cut by the reset can
-still land on the other side after the reset, with the data it started with. So after a core reset
-the core may first take the value that CONFIG held before its latest write, if that write is less
-than 20 ``pclk`` cycles old, and STATUS may take one more copy of the state from before the reset.
+changing. The bounds above hold whichever cycle the reset meets. A side leaving reset copies only
+a transfer that starts after it has left reset, so a transfer that waited through its reset, with
+the data it started with, never lands there. After a core reset the core's first copy is of the
+value that CONFIG holds when that copy's transfer starts, and a burst whose first word is taken 20
+``pclk`` cycles or more after the end of a CONFIG write uses the written value, however long
+``rst_n`` was held and whether the write came before it or during it. After an APB reset STATUS
+reads 0 until the first status transfer that starts after the reset lands, and that transfer
+carries the core's state of its start. A transfer cut by the sender's reset can still land on the
+receiving side, with the data it started with: after a core reset STATUS may take one more copy of
+the state from before the reset, and after an APB reset the core may take the value that CONFIG
+held before the reset once more before the defaults arrive.
 
 
 Requests that meet

@@ -654,7 +654,10 @@ the loop's registers, the banks apart                   0.15 ns
 the banks' registers among themselves                   0.15 ns
 =====================================================  ========
 
-The banks' delay is left out of the pairs that it separates. The tree stage reaches 0.281 ns over
+The banks' delay is measured as their offset over the rest of the loop (the bank registers' mean
+slow arrival less that of the other loop registers) and taken off the pairs that it separates; the
+remainder, signed, is held to 0.3 ns. The ECO's talk step judges those pairs the same way, while
+the tree stage, where the delay is still being set, leaves them out. The tree stage reaches 0.281 ns over
 the loop's registers (run r22), most of it inside the gates' own trees, and the ECO's window takes
 them to 0.130 ns on the final layout of run r24, inside the limit.
 
@@ -703,20 +706,30 @@ by the same scheme. Both run freely, one transfer after another, without waiting
 3. The sender sees ``ack`` and drops ``req``. The receiver sees ``req`` low and drops ``ack``.
 
 The data register of each sender has no reset and loads only at the start of a transfer, and the
-receiver only copies while it sees ``req`` high. A reset of one side alone puts that side's
-``req`` or ``ack`` and its synchronizers to 0. The other side then either completes the transfer
-that was in flight or waits for a new one, and the scheme restarts by itself:
+receiver only copies while it sees ``req`` high. A reset of the sender puts its ``req`` and its
+``ack`` synchronizer to 0. A reset of the receiver puts its ``ack`` to 0 and clears its *armed*
+flag, which rises once the receiver sees ``req`` low. The receiver copies only while armed, so it
+copies only a request that it has seen rise after its reset. A request already high when it leaves
+reset was raised before or during the reset, with data that a later write may have overtaken: the
+receiver acknowledges it without a copy, and the sender's next transfer brings the current value.
+The receiver's ``req`` synchronizer has no reset. It goes on sampling through the reset, so the
+receiver sees a waiting request at once and never takes a reset value for a low ``req``. The
+other side then either completes the transfer that was in flight or waits for a new one, and the
+scheme restarts by itself:
 
 * A sender reset while its ``req`` was high can leave a receiver that is still copying the cut
   request. The sender cannot load new data until it is out of reset and ``req`` has stayed low for
   its hold time, which is later than the receiver's last possible copy, two of the receiver's cycles
   after its synchronizer caught ``req`` high. The copy is therefore always of stable data.
 * A receiver reset while ``ack`` was high can make the sender count a transfer as complete although
-  the receiver lost it, or let the receiver copy the same data twice. Because the transfers run
-  freely, the next one brings the current value anyway.
+  the receiver lost it. A receiver reset while ``req`` was high, or long enough for the sender to
+  start a transfer meanwhile, leaves a request waiting, which the receiver acknowledges without a
+  copy when it leaves reset. Because the transfers run freely, the next one brings the current
+  value.
 
 So after any reset the receiver holds the sender's current value within two round trips, whatever
-the number and parity of earlier writes. A toggle handshake, which remembers the count, gets this
+the number and parity of earlier writes, and its first copy after its own reset is of data loaded
+after that reset. A toggle handshake, which remembers the count, gets this
 wrong after a reset of one side. A round trip takes at most about ten ``pclk`` cycles, so settings
 written over APB reach the core well within the bound of 20 ``pclk`` cycles that the interface
 specification gives.
