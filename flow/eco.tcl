@@ -215,7 +215,14 @@ puts [format "ECO: %d links of the loop's arms changed, gate means %.3f to %.3f 
 set loop_span_before [loop_arrival_span [loop_arrivals]]
 set loop_mean [expr {[tcl::mathop::+ {*}[dict values [set arrivals [loop_arrivals]]]] / [dict size $arrivals]}]
 set loop_leaves [move_late_loop_leaves $arrivals [expr {$loop_mean + 0.06}] 0.1]
-set loop_buffers [delay_early_loop_registers 0.12 0.005 3 {sg13g2_buf_8 sg13g2_buf_16 sg13g2_buf_4 sg13g2_buf_2} eco_loop_delay]
+# The window ends at the latest loop register as the extraction gives it before the leaf step. The
+# leaf step estimates the nets that it tries again on placement, also where it puts a leaf buffer
+# back, and in r25 those estimates read the latest loop register at 3.248 ns against 3.119 ns on the
+# extraction; a window ending there took every other loop register about 0.13 ns later (714 buffers,
+# r24 170), and on the final layout 308 capture pins then saw more than 0.3 ns, most of them S1's
+# from the parents' registers, and S1's registers spread over 0.198 ns.
+set loop_buffers [delay_early_loop_registers 0.12 0.005 3 {sg13g2_buf_8 sg13g2_buf_16 sg13g2_buf_4 sg13g2_buf_2} \
+  eco_loop_delay [lindex $loop_span_before 1]]
 set loop_span_after [loop_arrival_span [loop_arrivals]]
 puts [format "ECO: loop registers from %.3f-%.3f to %.3f-%.3f ns, %d leaf buffers passed, %d buffers ahead of early registers" \
   {*}$loop_span_before {*}$loop_span_after $loop_leaves $loop_buffers]

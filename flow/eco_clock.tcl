@@ -84,15 +84,19 @@ proc move_late_loop_leaves {arrivals limit max_slew} {
 }
 
 # Early loop registers into one window of clock arrival, on a routed database
-# The window ends at the latest loop register and is width wide. The loop registers on each clock
-# net whose earliest is before the window by more than the tolerance get a buffer ahead of them,
-# placed at their centre, one a net and round; its new nets get placement estimates. A buffer that
-# takes its registers past the window's end is sized again to the cell of the list that fits best.
-# Returns the number of buffers.
-proc delay_early_loop_registers {width tolerance rounds cells prefix} {
+# The window ends at the latest loop register, or at latest where that is given and earlier, and
+# is width wide. The loop registers on each clock net whose earliest is before the window by more
+# than the tolerance get a buffer ahead of them, placed at their centre, one a net and round; its
+# new nets get placement estimates. A buffer that takes its registers past the window's end is sized
+# again to the cell of the list that fits best. Returns the number of buffers.
+proc delay_early_loop_registers {width tolerance rounds cells prefix {latest ""}} {
   set block [ord::get_db_block]
   set micron [$block getDbUnitsPerMicron]
   lassign [loop_arrival_span [loop_arrivals]] low top
+  if {$latest ne "" && $latest < $top} {
+    puts [format "loop window: ends at %.3f ns, the latest loop register on the extraction, not at %.3f ns" $latest $top]
+    set top $latest
+  }
   set start $low
   set window_low [expr {$top - $width}]
   set added 0
