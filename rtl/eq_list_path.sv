@@ -140,11 +140,23 @@ module eq_list_path
 
   assign llr_word_written = llrbuf_write_enable;
 
+`ifndef SYNTHESIS
+  // Scan state, as in eq_tree: from the first shift edge until the next reset the registers hold
+  // their functional inputs taken out of turn, so the assertion rests then, as it does in reset.
+  logic scan_state;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scan_state <= 1'b0;
+    end else if (scan_en) begin
+      scan_state <= 1'b1;
+    end
+  end
+
   // The LLR unit takes the first entry of each list as the least metric, so lists must come sorted.
-  // Like every assertion of the design, this one rests in reset and in shift.
   for (genvar j = 1; j < LIST_SIZE; j++) begin : g_order
-    list_sorted : assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+    list_sorted : assert property (@(posedge clk) disable iff (!rst_n || scan_en || scan_state)
       !block_valid || block_list[j*ENTRY_WIDTH +: METRIC_WIDTH] >= block_list[(j-1)*ENTRY_WIDTH +: METRIC_WIDTH]);
   end
+`endif
 
 endmodule

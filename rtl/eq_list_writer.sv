@@ -68,12 +68,6 @@ module eq_list_writer
     end
 
     assign pending[s] = pending_q;
-
-    // A slot's block end may meet the last write of its previous list, because that entry leaves the
-    // register in the same edge as the load. Like every assertion of the design, this one rests in
-    // reset and in shift.
-    hold_overflow : assert property (@(posedge clk) disable iff (!rst_n || scan_en)
-      !hold_load[s] || !pending[s] || (write_last && write_slot == 1'(s)));
   end
 
   // write sequence
@@ -155,5 +149,25 @@ module eq_list_writer
 
     assign list_info[m] = info_q;
   end
+
+`ifndef SYNTHESIS
+  // Scan state, as in eq_tree: from the first shift edge until the next reset the registers hold
+  // their functional inputs taken out of turn, so the assertion rests then, as it does in reset.
+  logic scan_state;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scan_state <= 1'b0;
+    end else if (scan_en) begin
+      scan_state <= 1'b1;
+    end
+  end
+
+  // A slot's block end may meet the last write of its previous list, because that entry leaves the
+  // register in the same edge as the load.
+  for (genvar s = 0; s < 2; s++) begin : g_hold_overflow
+    hold_overflow : assert property (@(posedge clk) disable iff (!rst_n || scan_en || scan_state)
+      !hold_load[s] || !pending[s] || (write_last && write_slot == 1'(s)));
+  end
+`endif
 
 endmodule

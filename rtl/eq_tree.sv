@@ -190,11 +190,21 @@ module eq_tree #(
   );
 
 `ifndef SYNTHESIS
-  // The assertions rest in reset and while scan_en is high, since shift opens every clock gate and
-  // each gated register then loads out of turn; function returns with the reset after a shift.
+  // Scan state: shift opens every clock gate and, with scan_in unused in the RTL, each register then
+  // loads its functional input out of turn. From the first shift edge until the next reset the state
+  // is one that function never reaches, in capture cycles too, so the assertions rest from that edge
+  // to the reset, as they do in reset.
+  logic scan_state;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scan_state <= 1'b0;
+    end else if (scan_en) begin
+      scan_state <= 1'b1;
+    end
+  end
 
   // Every tree register holds in the cycle after a stall (the stall register itself aside).
-  hold_control : assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+  hold_control : assert property (@(posedge clk) disable iff (!rst_n || scan_en || scan_state)
     stall |=> $stable({u_control.phase, u_control.busy, u_control.region, u_control.read_level,
                        u_control.scale, u_control.clip, u_control.fetch_valid, u_control.fetch_level,
                        u_control.loop_valid, u_control.loop_level, u_control.loop_region,
@@ -204,11 +214,11 @@ module eq_tree #(
                        u_control.block_region_q, u_control.block_index_q, u_control.block_scale_q,
                        u_control.block_clip_q}));
 
-  hold_reader : assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+  hold_reader : assert property (@(posedge clk) disable iff (!rst_n || scan_en || scan_state)
     stall |=> $stable(u_reader.row));
 
   for (genvar i = 0; i < LIST_SIZE; i++) begin : gen_hold_lane
-    hold_broadcast : assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+    hold_broadcast : assert property (@(posedge clk) disable iff (!rst_n || scan_en || scan_state)
       stall |=> $stable({gen_lane[i].u_lane.level_sample_re, gen_lane[i].u_lane.level_sample_im,
                          gen_lane[i].u_lane.level_times1, gen_lane[i].u_lane.level_times3,
                          gen_lane[i].u_lane.level_times5, gen_lane[i].u_lane.level_diagonal,
@@ -216,26 +226,26 @@ module eq_tree #(
                          gen_lane[i].u_lane.level_threshold_minus2, gen_lane[i].u_lane.level_threshold_minus4,
                          gen_lane[i].u_lane.level_diagonal_zero}));
 
-    hold_lane : assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+    hold_lane : assert property (@(posedge clk) disable iff (!rst_n || scan_en || scan_state)
       stall |=> $stable({gen_lane[i].u_lane.error_re, gen_lane[i].u_lane.error_im,
                          gen_lane[i].u_lane.magnitude, gen_lane[i].u_lane.region}));
   end
 
   // The paths from the lanes' E2 registers to the sorter's S1 registers have two cycles in the
   // constraints. That holds only while the S1 registers never load in the cycle after an E2 load.
-  e2_to_s1_two_cycles : assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+  e2_to_s1_two_cycles : assert property (@(posedge clk) disable iff (!rst_n || scan_en || scan_state)
     e2_enable |=> !s1_enable);
 
   // The sorter gives an invalid child the largest metric, which is exact only while the invalid lanes
   // follow every valid one.
-  valid_lanes_first : assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+  valid_lanes_first : assert property (@(posedge clk) disable iff (!rst_n || scan_en || scan_state)
     |bank_enable |-> (parent_valid & (parent_valid + 1'b1)) == '0);
 
-  hold_sorter : assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+  hold_sorter : assert property (@(posedge clk) disable iff (!rst_n || scan_en || scan_state)
     stall |=> $stable({u_sorter.no_greater, u_sorter.child_largest, u_sorter.child_metric,
                        u_sorter.child_label}));
 
-  hold_survivors : assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+  hold_survivors : assert property (@(posedge clk) disable iff (!rst_n || scan_en || scan_state)
     stall |=> $stable({u_survivors.valid, u_survivors.metric, u_survivors.path, u_survivors.history,
                        history, parent_valid, parent_metric}));
 `endif
