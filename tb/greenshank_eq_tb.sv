@@ -17,6 +17,7 @@ module greenshank_eq_tb;
   localparam int RESET_WAIT_PCLK = 30;
   localparam int STATUS_LATENCY_PCLK = 20;
   localparam int ENTRY_SWEEP = 96;
+  localparam int SHIFT_ROUNDS = 24;
   localparam realtime PCLK_PERIOD = 20ns;
   localparam realtime SKEW = 1ns;
 
@@ -250,8 +251,12 @@ module greenshank_eq_tb;
     return text;
   endfunction
 
-  // Clocks; in shift (shift_clocks set) both run at 25 MHz, pclk a copy of clk
+  // Clocks; in shift (shift_clocks set) both run at 25 MHz from scan_clock, and hold_clk or
+  // hold_pclk keeps one of them low for a capture cycle of the other
   bit            shift_clocks = 1'b0;
+  bit            hold_clk = 1'b0;
+  bit            hold_pclk = 1'b0;
+  logic          scan_clock = 1'b0;
 
   initial begin : core_clock
     real period_ns;
@@ -264,8 +269,12 @@ module greenshank_eq_tb;
     low_ps = clk_period_ps - high_ps;
     forever begin
       if (shift_clocks) begin
-        #(20ns) clk = 1'b1;
-        #(20ns) clk = 1'b0;
+        #(20ns);
+        scan_clock = 1'b1;
+        clk = !hold_clk;
+        #(20ns);
+        scan_clock = 1'b0;
+        clk = 1'b0;
       end else begin
         #(low_ps * 1ps) clk = 1'b1;
         #(high_ps * 1ps) clk = 1'b0;
@@ -278,8 +287,8 @@ module greenshank_eq_tb;
     #(3137ps);
     forever begin
       if (shift_clocks) begin
-        @(clk);
-        pclk = clk;
+        @(clk or scan_clock);
+        pclk = scan_clock && !hold_pclk;
       end else begin
         #(10ns) pclk = ~pclk;
       end
@@ -1789,52 +1798,93 @@ module greenshank_eq_tb;
     next_clk();
   endtask
 
-  // Scan shift with two bursts in the tree: each reset pulsed for 3 to 5 cycles of its clock in test
-  // mode, two bursts offered, 350 clk cycles run, then both clocks at 25 MHz from one source and
-  // scan_en high for 40 cycles, with scan_in random. Shift opens every clock gate, so no design
-  // assertion may fire. Outputs and port checks rest from the shift to the resets that follow it,
-  // which are asserted before scan_en falls.
-  task automatic shift_with_bursts_in_tree(input int workload);
-    fork
-      begin
-        next_clk();
-        rst_n = 1'b0;
-        repeat (3 + random_test() % 3) next_clk();
-        rst_n = 1'b1;
-      end
-      begin
-        next_pclk();
-        presetn = 1'b0;
-        repeat (3 + random_test() % 3) next_pclk();
-        presetn = 1'b1;
-      end
-    join
-    core_reset_seen();
-    current_config = CONFIG_DEFAULT;
-    repeat (RESET_WAIT_PCLK) next_pclk();
-    next_clk();
-    send_bursts(workload, 2, 4, 1'b0);
-    repeat (350) next_clk();
-    checks_enabled = 1'b0;
-    ignore_outputs = 1'b1;
-    shift_clocks = 1'b1;
-    repeat (4) next_clk();
-    scan_en = 1'b1;
-    for (int i = 0; i < 40; i++) begin
+  task automatic shift_cycles(input int count);
+    for (int i = 0; i < count; i++) begin
       scan_in = 8'(random_test());
       next_clk();
     end
-    $display("shift: 40 cycles at 25 MHz with two bursts in the tree, to cycle %0d", cycle);
-    rst_n = 1'b0;
-    presetn = 1'b0;
-    next_clk();
+  endtask
+
+  // One capture cycle: scan_en falls with both clocks low, clk or pclk alone gives one rising edge,
+  // and scan_en rises again once both are low
+  task automatic capture_edge(input bit on_pclk);
+    @(negedge scan_clock);
+    #(SKEW);
     scan_en = 1'b0;
-    scan_in = '0;
-    shift_clocks = 1'b0;
-    repeat (2) next_clk();
-    core_reset_seen();
-    checks_enabled = 1'b1;
-    progress_cycle = cycle;
+    hold_clk = on_pclk;
+    hold_pclk = !on_pclk;
+    @(negedge scan_clock);
+    #(SKEW);
+    hold_clk = 1'b0;
+    hold_pclk = 1'b0;
+    scan_en = 1'b1;
+  endtask
+
+  // Scan shift and capture with two bursts in the tree, in SHIFT_ROUNDS rounds. Each round pulses
+  // each reset for 3 to 5 cycles of its clock in test mode and offers two bursts. The first round then
+  // runs 350 clk cycles, shifts for 300 cycles with scan_in random and gives 200 capture cycles. Later
+  // rounds wait 0 to 100 cycles, shift for 3 to 152 cycles and give 30 capture cycles. Every capture
+  // is followed by 3 to 40 shift cycles. No design assertion may fire from the first shift edge to the
+  // reset that ends the round, which is asserted before scan_en falls. Outputs and port checks rest
+  // over the same span.
+  task automatic shift_with_bursts_in_tree(input int workload);
+    int shift_length;
+    int captures;
+    for (int round = 0; round < SHIFT_ROUNDS; round++) begin
+      fork
+        begin
+          next_clk();
+          rst_n = 1'b0;
+          repeat (3 + random_test() % 3) next_clk();
+          rst_n = 1'b1;
+        end
+        begin
+          next_pclk();
+          presetn = 1'b0;
+          repeat (3 + random_test() % 3) next_pclk();
+          presetn = 1'b1;
+        end
+      join
+      core_reset_seen();
+      current_config = CONFIG_DEFAULT;
+      repeat (RESET_WAIT_PCLK) next_pclk();
+      next_clk();
+      send_bursts(workload, 2 + 2 * (round % 8), 4 + 2 * (round % 8), 1'b0);
+      if (round == 0) begin
+        repeat (350) next_clk();
+        shift_length = 300;
+        captures = 200;
+      end else begin
+        // The shift starts while both bursts are early in the tree, so the captures meet them in
+        // flight, some just after a block boundary, where the valid flags left by the shift are out of
+        // lane order.
+        wait_random_cycles(0, 100);
+        shift_length = 3 + random_test() % 150;
+        captures = 30;
+      end
+      checks_enabled = 1'b0;
+      ignore_outputs = 1'b1;
+      shift_clocks = 1'b1;
+      repeat (4) next_clk();
+      scan_en = 1'b1;
+      shift_cycles(shift_length);
+      for (int i = 0; i < captures; i++) begin
+        capture_edge(random_test() % 2 == 1);
+        shift_cycles(3 + random_test() % 38);
+      end
+      $display("shift round %0d: %0d shift cycles, then %0d captures, to cycle %0d",
+               round, shift_length, captures, cycle);
+      rst_n = 1'b0;
+      presetn = 1'b0;
+      next_clk();
+      scan_en = 1'b0;
+      scan_in = '0;
+      shift_clocks = 1'b0;
+      repeat (2) next_clk();
+      core_reset_seen();
+      checks_enabled = 1'b1;
+      progress_cycle = cycle;
+    end
   endtask
 
   task automatic test_reset_both();
