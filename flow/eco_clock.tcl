@@ -295,3 +295,87 @@ proc move_kept_leaf_buffers {limit max_slew fixed} {
   }
   return $moved
 }
+
+# Loop registers that the window step's delay buffers took past the window, on a routed database
+# The window step sizes its buffers on placement estimates of their new nets. In r26 the routes
+# then clocked two S1 registers behind one such buffer 0.045 ns after every other loop register,
+# which put the loop's skew at 0.164 ns in the clock report and two pairs from the parents'
+# registers over 0.3 ns. The window here ends at the latest loop register that no such buffer
+# drives. A buffer whose registers lie past it by more than the tolerance is sized to the cell of
+# the list that fits best (sizing keeps its routes), or, where none fits, its registers move to its
+# input net if that puts them inside the window, and the buffer goes (::talk_loose_buffers).
+# Returns the number of buffers sized or passed.
+proc trim_late_loop_delays {prefix width tolerance cells} {
+  set block [ord::get_db_block]
+  set top 0.0
+  set behind {}
+  dict for {pin time} [loop_arrivals] {
+    set driver [[[$block findITerm $pin] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match ${prefix}* [file tail [[$driver getInst] getName]]]} {
+      dict lappend behind [[$driver getInst] getName] $pin
+    } else {
+      set top [expr {max($top, $time)}]
+    }
+  }
+  set window_low [expr {$top - $width}]
+  puts [format "loop trim: window %.3f to %.3f ns, %d delay buffers" $window_low $top [dict size $behind]]
+  set changed 0
+  dict for {name pin_names} $behind {
+    set pins [lmap pin $pin_names {get_pins $pin}]
+    set times [lmap pin $pins {get_property $pin arrival_max_rise}]
+    set late [tcl::mathfunc::max {*}$times]
+    if {$late <= $top + $tolerance} continue
+    set buffer [get_cells $name]
+    set original [get_property $buffer ref_name]
+    set best [list $original [expr {$late - $top}]]
+    foreach cell $cells {
+      if {$cell eq $original} continue
+      replace_cell $buffer $cell
+      sta::delays_invalid
+      set times [lmap pin $pins {get_property $pin arrival_max_rise}]
+      set miss [expr {max(0.0, [tcl::mathfunc::max {*}$times] - $top) \
+        + max(0.0, $window_low - [tcl::mathfunc::min {*}$times])}]
+      if {$miss < [lindex $best 1]} {
+        set best [list $cell $miss]
+      }
+    }
+    replace_cell $buffer [lindex $best 0]
+    sta::delays_invalid
+    if {[lindex $best 1] <= $tolerance} {
+      puts [format "loop trim: %s from %.3f ns, sized to %s" $name $late [lindex $best 0]]
+      incr changed
+      continue
+    }
+
+    # Registers to the buffer's input net, each then clocked at the buffer's input arrival plus its
+    # own wire from the buffer's output. The moved pins get no estimate here (estimate_parasitic_net
+    # stops this session with a segmentation fault in computeAverageCutResistance), so the next pass
+    # reads them on their new routes.
+    set db_buffer [$block findInst $name]
+    set buffer_input [$db_buffer findITerm A]
+    set above [$buffer_input getNet]
+    set below [[$db_buffer getFirstOutput] getNet]
+    set input_time [get_property [get_pins [$buffer_input getName]] arrival_max_rise]
+    set output_time [get_property [get_pins [[$db_buffer getFirstOutput] getName]] arrival_max_rise]
+    set times [lmap pin $pins {expr {$input_time + [get_property $pin arrival_max_rise] - $output_time}}]
+    set early [tcl::mathfunc::min {*}$times]
+    set passed_late [tcl::mathfunc::max {*}$times]
+    if {$passed_late > $top + $tolerance || $early < $window_low - $tolerance} {
+      puts [format "loop trim: %s stays at %.3f ns, passed it would give %.3f to %.3f ns" $name $late $early $passed_late]
+      continue
+    }
+    set above_net [get_nets [$above getName]]
+    set below_net [get_nets [$below getName]]
+    foreach pin $pins {
+      disconnect_pin $below_net $pin
+      connect_pin $above_net $pin
+    }
+    disconnect_pin $above_net [get_pins [$buffer_input getName]]
+    sta::delays_invalid
+    lappend ::talk_loose_buffers $name [$below getName]
+    lappend ::talk_changed_nets [$above getName]
+    puts [format "loop trim: %s from %.3f ns, passed: about %.3f to %.3f ns" $name $late $early $passed_late]
+    incr changed
+  }
+  return $changed
+}

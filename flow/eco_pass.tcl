@@ -6,6 +6,9 @@ source [file join [file dirname [info script]] route_retry.tcl]
 source [file join [file dirname [info script]] route_repair.tcl]
 source [file join [file dirname [info script]] parasitics.tcl]
 source [file join [file dirname [info script]] eco_steps.tcl]
+source [file join [file dirname [info script]] talk_skew.tcl]
+source [file join [file dirname [info script]] loop_clock.tcl]
+source [file join [file dirname [info script]] eco_clock.tcl]
 
 set pass $::env(ECO_PASS)
 set previous [expr {$pass - 1}]
@@ -66,6 +69,15 @@ close $channel
 # pass by sizing alone ended at -0.045 ns.
 set before [cell_connections]
 hold_cells_for_repair
+
+# Loop registers past the window on the first pass's routes (flow/eco_clock.tcl)
+set ::talk_loose_buffers {}
+set ::talk_changed_nets {}
+if {$pass == 2} {
+  set trimmed [trim_late_loop_delays eco_loop_delay 0.12 0.01 {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}]
+  puts "ECO pass 2: $trimmed loop delay buffers sized again or passed"
+}
+
 est::set_parasitics_src placement
 repair_timing -setup -setup_margin 0.02 -skip_last_gasp -skip_buffering -skip_buffer_removal -skip_gate_cloning \
   -skip_pin_swap
@@ -77,5 +89,6 @@ repair_timing -hold -hold_margin 0.03
 read_sdc $func_sdc
 
 # Only new and resized cells move
-route_touched_cells $pass $before {}
+route_touched_cells $pass $before $::talk_changed_nets
+puts "ECO pass $pass: [delete_loose_buffers] delay buffers left without connections deleted"
 detail_route_pass $pass
