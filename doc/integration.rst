@@ -88,13 +88,13 @@ Some timing is not in the models:
 (routed netlist, the same corner's SPEF, the block's ``func`` constraints without drivers). It fails
 where a port differs by more than 20 ps, is timed on one side only, or where either run does not
 complete. The reset ports are shown and not compared, for the reason above. On the final layout of
-run r24 every compared port agrees within 12 ps:
+run r27 every compared port agrees within 11 ps:
 
 ======  ================  ===================================  ===================================
 Corner  Ports compared    Largest setup difference             Largest hold difference
 ======  ================  ===================================  ===================================
-slow    483               -9.8 ps (``lvl_data[36]``)           -11.2 ps (``lvl_data[33]``)
-fast    483               -5.7 ps (``pass_in_data[49]``)       -6.5 ps (``pass_out_data[45]``)
+slow    483               -9.1 ps (``lvl_valid``)              -10.8 ps (``lvl_data[64]``)
+fast    483               -5.3 ps (``lvl_data[6]``)            -6.3 ps (``lvl_data[113]``)
 ======  ================  ===================================  ===================================
 
 A positive difference means the model gives more slack than the flat block.
@@ -108,23 +108,23 @@ corner is written from it on the final layout, with every port delay counted fro
 instead. It names ports and clocks, and keeps the block's clocks, uncertainty, derates, output
 loads, case analysis and exceptions; only a timing exception may name inner pins, as the ``shift``
 SDC's hold exception at the handshake D pins does, for a chip that times the block's netlist flat.
-For example, on the final layout of run r24 the reference register's clock arrives 3.058 ns (late)
-and 2.767 ns (early) after the edge at ``clk`` at the slow corner, so the ``lvl_data`` budget of
-3.5 ns becomes an input delay of 6.558 ns and its minimum of 0 ns one of 2.767 ns (read from the
+For example, on the final layout of run r27 the reference register's clock arrives 2.972 ns (late)
+and 2.689 ns (early) after the edge at ``clk`` at the slow corner, so the ``lvl_data`` budget of
+3.5 ns becomes an input delay of 6.472 ns and its minimum of 0 ns one of 2.689 ns (read from the
 hand-off ``func`` SDC of the slow corner).
 
 ``make check-handoff-sdc`` holds each hand-off SDC to the block's own SDC of its mode: on the flat
 routed netlist with the SDC's corner's SPEF, it reads every signal port's setup and hold slack under
 both and fails where the two differ by more than 1 ps, where a port is timed under one only, or
-where a session does not complete. On the final layout of run r24:
+where a session does not complete. On the final layout of run r27:
 
 =====  ======  ================  ===========================================
 Mode   Corner  Figures compared  Largest difference
 =====  ======  ================  ===========================================
-func   slow    1038              -0.04 ps (``paddr[2]`` hold)
-func   fast    1038              -0.05 ps (``pass_out_data[113]`` setup)
-shift  slow    1056              -0.04 ps (``paddr[2]`` hold)
-shift  fast    1056              +0.05 ps (``lvl_data[117]`` setup)
+func   slow    1038              -0.03 ps (``pass_out_data[116]`` setup)
+func   fast    1038              +0.04 ps (``lvl_data[64]`` hold)
+shift  slow    1056              +0.03 ps (``lvl_data[116]`` setup)
+shift  fast    1056              +0.04 ps (``lvl_data[64]`` hold)
 =====  ======  ================  ===========================================
 
 The differences are the rounding of the written delays to 0.1 ps. The check was seen to fail on a
@@ -218,7 +218,7 @@ every port. The budgets hold for an ``sg13g2_buf_2`` driving each input and 10 f
 In ``func`` the scan ports have no budget, because ``test_mode``, ``scan_en`` and ``scan_in`` are held
 at 0 and ``scan_out`` is constant. The resets have no budget in ``func`` either. They are
 asynchronous, and inside the block the path from each reset pin is bounded to one period of its own
-clock (see `Timing models`_). The ``pclk`` chain is chain 3 in run r24 (see `Scan`_).
+clock (see `Timing models`_). The ``pclk`` chain is chain 3 in run r27 (see `Scan`_).
 
 
 Clocks and resets
@@ -254,33 +254,33 @@ Clock insertion delay
 ---------------------
 
 The block's clock report (``make clock-report``) read these figures on the final database of run
-r24. It times the clock from the edge at the clock pin to every sink, with the routes extracted by
+r27. It times the clock from the edge at the clock pin to every sink, with the routes extracted by
 the kit's OpenRCX rules in a session of their own, scaled to max RC at the slow corner and min RC
 at the fast one (as the flow's ECO and the sign-off read them), and takes each sink midway between
 its early and late arrival; the derates are not in its figures. Skew is the spread from the
-earliest to the latest register. The survivor banks' registers are clocked about 0.7 ns after the
-sorter's by design (group means 3.571 and 3.636 ns at the slow corner), and they hold the latest
-arrivals, so most of the spread is theirs. The list writer's info registers, 1.5 ns after the mean
-in run r17, are at 3.019 and 3.013 ns (group means): the tree stage keeps their clock gates on
+earliest to the latest register. The survivor banks' registers are clocked 0.706 ns after the rest
+of the level loop by design (the clock report's offset at the slow corner, group means 3.627 and
+3.614 ns), and they hold the latest arrivals, so most of the spread is theirs. The list writer's
+info registers, 1.5 ns after the mean in run r17, are at 2.922 and 2.910 ns (group means): the tree stage keeps their clock gates on
 their side of list macro C1 since run r16.
 
 =============================================  =========================  =========================
-Figure (ns, run r24)                           slow (1.08 V, 125 °C)      fast (1.32 V, -40 °C)
+Figure (ns, run r27)                           slow (1.08 V, 125 °C)      fast (1.32 V, -40 °C)
 =============================================  =========================  =========================
-``clk`` registers (8,239), earliest            2.723                      1.235
-``clk`` registers, mean                        3.003                      1.350
-``clk`` registers, latest                      3.658                      1.619
-``clk`` skew                                   0.935                      0.384
-``clk`` SRAM clock pins (14)                   2.663 to 3.186             1.223 to 1.446
-``pclk`` registers (75), earliest              0.818                      0.359
-``pclk`` registers, mean                       0.875                      0.382
-``pclk`` registers, latest                     0.920                      0.404
-``pclk`` skew                                  0.103                      0.045
+``clk`` registers (8,240), earliest            2.663                      1.203
+``clk`` registers, mean                        2.918                      1.309
+``clk`` registers, latest                      3.669                      1.610
+``clk`` skew                                   1.006                      0.408
+``clk`` SRAM clock pins (14)                   2.700 to 2.823             1.223 to 1.277
+``pclk`` registers (76), earliest              0.813                      0.361
+``pclk`` registers, mean                       0.854                      0.375
+``pclk`` registers, latest                     0.916                      0.405
+``pclk`` skew                                  0.103                      0.044
 =============================================  =========================  =========================
 
-The sign-off timing counts the port budgets from a mean register arrival. On run r24's final
-database it read 3.003 ns for ``clk`` and 0.875 ns for ``pclk`` at the slow corner and 1.350 and
-0.382 ns at the fast corner, the clock report's means. Before commit d44bfb0 the clock report extracted
+The sign-off timing counts the port budgets from a mean register arrival. On run r27's final
+database it read 2.918 ns for ``clk`` and 0.854 ns for ``pclk`` at the slow corner and 1.309 and
+0.375 ns at the fast corner, the clock report's means. Before commit d44bfb0 the clock report extracted
 with the platform's ``rcx_patterns.rules`` in the session that reported, which read far less wire
 capacitance. On r11's final database the old extraction read a mean ``clk`` arrival of 2.799 ns
 at the slow corner and the new one 3.384 ns, sign-off's figure; the gap noted for r07 (2.525 ns
@@ -309,7 +309,7 @@ Scan
 
 The block has eight scan chains, stitched in the netlist after placement. Chain i runs from
 ``scan_in[i]`` to ``scan_out[i]``, and no chain mixes ``clk`` and ``pclk`` flops. The lengths are
-those of the final netlist of run r24 (read from its scan chain report):
+those of the final netlist of run r27 (read from its scan chain report):
 
 =====  ===============  ================  ========  =======
 Chain  Scan in          Scan out          Clock     Flops
@@ -317,8 +317,8 @@ Chain  Scan in          Scan out          Clock     Flops
 0      ``scan_in[0]``   ``scan_out[0]``   ``clk``   1177
 1      ``scan_in[1]``   ``scan_out[1]``   ``clk``   1177
 2      ``scan_in[2]``   ``scan_out[2]``   ``clk``   1177
-3      ``scan_in[3]``   ``scan_out[3]``   ``pclk``  75
-4      ``scan_in[4]``   ``scan_out[4]``   ``clk``   1177
+3      ``scan_in[3]``   ``scan_out[3]``   ``pclk``  76
+4      ``scan_in[4]``   ``scan_out[4]``   ``clk``   1178
 5      ``scan_in[5]``   ``scan_out[5]``   ``clk``   1177
 6      ``scan_in[6]``   ``scan_out[6]``   ``clk``   1177
 7      ``scan_in[7]``   ``scan_out[7]``   ``clk``   1177
@@ -333,7 +333,7 @@ pins.
 * ``scan_en`` selects shift and opens every clock gate.
 * In shift the tester drives ``clk`` and ``pclk`` from one 25 MHz clock, so all eight chains shift
   together. A full load takes one cycle per flop of the longest chain, which is 47.1 us at 25 MHz
-  in run r24.
+  in run r27.
 * ``rst_n`` and ``presetn`` must be held high during shift.
 * A capture cycle must pulse only one of the two clocks. The shift timing drops the hold checks at
   the flops that the settings and status handshakes reach from the other clock, which is safe only
@@ -347,7 +347,7 @@ Power
 
 The block's supply pins are its vertical TopMetal1 straps, ``VDD`` and ``VSS``. The block's own grid
 uses the Metal1 rails, horizontal Metal5 straps and these TopMetal1 straps. The straps as placed in
-run r24 (read from its final database):
+run r27 (read from its final database):
 
 =======  =========  =======  ======================  =========  ======  ==================
 Net      Layer      Width    First strap center (x)  Pitch      Straps  Extent (y)
@@ -360,7 +360,7 @@ Each ``VDD`` strap runs 2.2 um east of a ``VSS`` strap, so the pairs repeat ever
 block.
 
 TopMetal2 belongs to the chip, and nothing of the block is on it (``make check-tm2`` finds no
-TopMetal2 shape in the GDS of run r24). Over the block the chip must keep 5 um between two
+TopMetal2 shape in the GDS of run r27). Over the block the chip must keep 5 um between two
 TopMetal2 lines where one of them is wider than 5 um and they run side by side for more than 50 um,
 in power straps and rings too. This is the kit's wide-metal spacing rule TM2.bR. The kit's KLayout
 deck checks it as a recommended rule, so a precheck run or a run with ``--no_recommended`` skips it.
@@ -378,7 +378,7 @@ the block's 3%. A coarser TopMetal2 pitch over the block makes the block's figur
 Power and IR drop
 -----------------
 
-The power comes from the sign-off of the final layout of run r24 (the sign-off run of its
+The power comes from the sign-off of the final layout of run r27 (the sign-off run of its
 ``make signoff``),
 with the switching activity of the testbench run ``workload``. That run keeps the level stream
 valid and the LLR stream ready for 61 us, with ``clk`` at 115 MHz and ``pclk`` at 50 MHz. Power is given at the typical corner
@@ -386,18 +386,18 @@ valid and the LLR stream ready for 61 us, with ``clk`` at 115 MHz and ``pclk`` a
 is split two ways, by kind and by group of cells, and each split adds up to the total.
 
 ======================================  ================
-Figure                                  Run r24
+Figure                                  Run r27
 ======================================  ================
-total power                             98.11 mW
-internal                                60.09 mW
-switching                               37.99 mW
+total power                             99.94 mW
+internal                                61.43 mW
+switching                               38.49 mW
 leakage                                 0.03 mW
-clock network                           26.12 mW
-registers                               24.21 mW
-combinational logic                     37.52 mW
+clock network                           27.46 mW
+registers                               24.19 mW
+combinational logic                     38.03 mW
 SRAM macros                             10.26 mW
-static IR drop, ``VDD``                 0.32% (3.81 mV)
-static IR drop, ``VSS``                 0.28% (3.39 mV)
+static IR drop, ``VDD``                 0.30% (3.57 mV)
+static IR drop, ``VSS``                 0.28% (3.31 mV)
 ======================================  ================
 
 

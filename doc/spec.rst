@@ -637,12 +637,16 @@ the slow corner, on the extracted routes. The window ends at the latest loop reg
 buffer of its own that makes loop registers late (more than 0.06 ns after the loop's mean) is
 passed where their clock-pin slew stays under 0.1 ns, and the loop registers on each clock net
 that starts before the window get buffers ahead of them, placed at their centre, until they are
-inside it.
+inside it. These buffers are sized on placement estimates, so the ECO's second pass reads them again
+on the first pass's routes. A buffer whose registers come out more than 0.01 ns after the latest
+loop register that no such buffer drives is sized to fit, or else its registers move to its input
+net.
 
-The banks keep a deliberate delay of about 0.83 ns at the slow corner from three delay cells after
-each bank's gate. The paths from the sorter into the banks have S2's logic and the bank's write
-selection, and at the tree stage of run r21 they meet setup by 0.09 ns with the delay, so they
-would miss by about 0.74 ns without it.
+The banks keep a deliberate delay from three delay cells after each bank's gate, which clocks their
+registers 0.706 ns after the rest of the loop at the slow corner on the final layout of run r27
+(the clock report's offset below). The paths from the sorter into the banks have S2's logic and the
+bank's write selection, and at the tree stage of run r21 they met setup by only 0.09 ns with the
+delay in place.
 
 The clock report holds the tree to these limits at the slow corner:
 
@@ -658,8 +662,9 @@ The banks' delay is measured as their offset over the rest of the loop (the bank
 slow arrival less that of the other loop registers) and taken off the pairs that it separates; the
 remainder, signed, is held to 0.3 ns. The ECO's talk step judges those pairs the same way, while
 the tree stage, where the delay is still being set, leaves them out. The tree stage reaches 0.281 ns over
-the loop's registers (run r22), most of it inside the gates' own trees, and the ECO's window takes
-them to 0.130 ns on the final layout of run r24, inside the limit.
+the loop's registers (run r22), most of it inside the gates' own trees, and the ECO's window and
+its second pass's trim take them to 0.127 ns on the final layout of run r27, inside the limit. No
+pair there is over 0.3 ns (the widest 0.281 ns), the bank pairs included.
 
 
 Resets
@@ -795,6 +800,9 @@ Scan
 
 Scan is full. Every flop becomes a scan flop, and the flow stitches eight chains after synthesis.
 In the RTL ``scan_in`` is unused and ``scan_out`` is tied to 0.
+Shift then loads each register with its functional input out of turn, so from the first shift edge
+until the next reset the state is not one that function reaches, in capture cycles too. The RTL's
+assertions rest over that span, and function is defined again after the reset that follows a test.
 
 * Clock gates are ``sg13g2_slgcp_1`` with their test enable (``SCE``) on ``scan_en``, so every gated
   clock runs during shift.

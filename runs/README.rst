@@ -3,7 +3,7 @@ Runs
 
 Each row is one run that decided something. Slack is setup at the slow corner in ``func`` with ideal
 clocks unless the row says otherwise. Overflow and DRC come from global and detailed routing, and
-from the kit's deck where the row says so. ``signoff.csv`` holds the main figures of r24 as
+from the kit's deck where the row says so. ``signoff.csv`` holds the main figures of r27 as
 ``signoff run --record`` wrote them in its ``make signoff``, for the command's ``record`` check.
 
 .. list-table::
@@ -331,3 +331,35 @@ from the kit's deck where the row says so. ``signoff.csv`` holds the main figure
      - every route 0 in its first session; DRC 0 markers, LVS 11 of 11; clock report passes (loop
        skew 0.130 ns, no capture pin over the talking-skew limit); ``SIGNOFF PASS``
      - 112,426 logic cells; 49.7% at stitching, 53.0% final
+   * - `r25 <r25_full_run_handshake_mend.rst>`_
+     - c86ea71, from an empty build folder
+     - ``make signoff`` (8 threads)
+     - +0.014 (sign-off); global route -0.680 (TNS -171.0)
+     - 0
+     - +0.031 (sign-off)
+     - 0
+     - ``SIGNOFF PASS``; clock report fails: loop skew 0.198 ns and 308 capture pins over 0.3 ns,
+       from a loop window anchored on an estimate
+     - 122,440 cells as the command counts them
+   * - `r26 <r26_eco_window_at_extraction.rst>`_
+     - 407d22d, ECO on a copy of r25's build up to the antenna stage
+     - ``make signoff`` (8 threads)
+     - +0.023 (sign-off)
+     - 0
+     - +0.031 (sign-off)
+     - 0
+     - ``SIGNOFF PASS``; clock report fails: loop skew 0.164 ns and two capture pins over 0.3 ns,
+       from two S1 registers behind one delay buffer
+     - as r25
+   * - `r27 <r27_release_1_3.rst>`_
+     - ca496b5 to the antenna stage, then 3a9da48, from an empty build folder (release 1.3)
+     - ``make signoff`` (8 threads), then ``make check-handoff-sdc``, ``make handoff``,
+       ``make pin-tables`` and ``signoff run --release``
+     - +0.023 (sign-off); as r25 up to the antenna stage; the ECO's four passes -0.081, -0.006,
+       +0.023, +0.023 on its own extraction
+     - 0
+     - +0.031 (sign-off)
+     - 0
+     - every route 0; DRC 0 markers, LVS 11 of 11; clock report passes (loop skew 0.127 ns, no
+       capture pin over the talking-skew limit, banks' offset 0.706 ns); ``SIGNOFF PASS``
+     - 112,505 logic cells; 49.9% at stitching, 53.2% final

@@ -516,3 +516,60 @@ From the global routes to sign-off the loop gains 2.21 ns (r22: 2.17 ns), every 
 and so does the banks' input, which missed by 0.020 ns in r22. On the final layout the loop's
 registers lie within 0.130 ns of clock arrival (r22 0.263 ns), from the ECO's window
 (``runs/r24_release_1_2_1.rst``).
+
+Release run r27
+---------------
+
+The databases of run r27 (release 1.3), read with ``scripts/stage_table.tcl`` of commit 3a9da48
+(``make stage-table`` at 2 threads in r27's build after its ``make signoff``). The netlist carries
+the mended handshake receivers, and up to the antenna stage r27 repeats run r25's databases (same
+inputs at 8 threads). The sign-off column follows the ECO's loop window, its second pass's trim and
+four passes.
+
+.. list-table:: Worst slack (ns), failing endpoints in parentheses
+   :header-rows: 1
+
+   * - stage
+     - placement, ideal clocks
+     - tree stage
+     - global route
+     - sign-off
+   * - E1
+     - -0.317 (7)
+     - -0.275 (8)
+     - -0.572 (62)
+     - 0.032 (0)
+   * - E2
+     - -0.250 (30)
+     - -0.264 (148)
+     - -0.680 (543)
+     - 0.047 (0)
+   * - S1, every path
+     - -0.787 (116)
+     - -0.273 (87)
+     - -0.463 (216)
+     - 0.026 (0)
+   * - S1, from E2 (two cycles)
+     - -0.787
+     - -0.273
+     - -0.463
+     - 0.164
+   * - S2
+     - -0.344 (3)
+     - -0.190 (19)
+     - -0.385 (12)
+     - 0.032 (0)
+   * - loop sum (E1, E2, E2 to S1, S2)
+     - -1.698
+     - -1.002
+     - -2.100
+     - 0.275
+   * - survivor banks' input
+     - -0.537 (154)
+     - 0.025 (0)
+     - -0.257 (11)
+     - 0.023 (0)
+
+From the global routes to sign-off the loop gains 2.38 ns (r24: 2.21 ns). At sign-off the worst
+S1 path does not start at an E2 register, so the E2 to S1 row is given apart. On the final
+layout the loop's registers lie within 0.127 ns of clock arrival (``runs/r27_release_1_3.rst``).

@@ -7,60 +7,66 @@ survivors, and sends five max-log LLRs per symbol to the channel decoder. It als
 front end's 128-bit sample bus across the block in exactly two cycles. The block is hardened flat in
 IHP SG13G2 at 115 MHz with eight SRAM macros.
 
-![Final layout of run r24](runs/r24_routed_layout.png)
+![Final layout of run r27](runs/r27_routed_layout.png)
 
-**Release 1.2.1 is signed off.** It is the block as run r24 built it: one `make signoff THREADS=8
-SIGNOFF_FLAGS=--record` in a fresh clone of commit d627082 with an empty build folder, from
-synthesis to the sign-off verdict in 3 h 08 min (`runs/r24_release_1_2_1.rst`). The sign-off run
-ends `SIGNOFF PASS greenshank_eq: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults,
-record`, every own check passes, `signoff/pending` is empty, and `signoff run --release` on the same
-build ends in `SIGNOFF PASS` too. Setup is met with 0.022 ns at the slow corner and hold with
-0.031 ns at the fast corner; the level loop's registers, the banks apart, spread over 0.130 ns of
-clock arrival (the specification's limit is 0.15 ns), and no capture pin sees more than 0.3 ns of
-skew from a register that talks to it. The release commit and tag are given under Release below.
+**Release 1.3 is signed off.** It is the block as run r27 built it: `make antenna THREADS=8` in a
+fresh clone of commit ca496b5 with an empty build folder, then, in the same build, `make signoff
+THREADS=8 SIGNOFF_FLAGS=--record` at commit 3a9da48, which changed no input of a stage up to the
+antenna stage (`runs/r27_release_1_3.rst`). The sign-off run ends `SIGNOFF PASS greenshank_eq: 28
+passed; not applicable: lock, frozen, rebuilt, levels, faults, record`, every own check passes,
+`signoff/pending` is empty, and `signoff run --release` on the release commit ends in `SIGNOFF
+PASS` too. Setup is met with 0.023 ns at the slow corner and hold with 0.031 ns at the fast corner.
+The level loop's registers, the banks apart, spread over 0.127 ns of clock arrival (the
+specification's limit is 0.15 ns), and no capture pin sees more than 0.3 ns of skew from a register
+that talks to it, with pairs across the survivor banks judged less the banks' measured offset of
+0.706 ns. The release commit and tag are given under Release below.
 
-Release 1.2.1 is release 1.1's RTL (frozen at ca8eb84) in the layout of release 1.2 (run r22) up to
-the antenna stage, with a new ECO: it repairs in up to four passes, each timed on the extraction of
-the pass before, buffers a macro output over its load limit, brings the loop's registers into one
-window of 0.12 ns of late clock arrival, and moves a leaf buffer that it keeps for the slew towards
-its driver (specification, "Clock tree"; runs r23 and r24). Release 1.2 (run r22, tag `v1.2`)
-was not signed off: it missed setup by 0.020 ns, two LLR buffer macro outputs drove more than
-their load limit, and the own clock report failed on the loop's skew and one capture pin.
+Release 1.3 mends the settings and status handshakes, whose receivers copied a request that had
+waited through their own reset, so that a CONFIG write made while the core was held in reset, or a
+STATUS change during a long APB reset, could be lost for a while (commit 20ae7d5). The RTL's
+assertions now rest from the first scan shift edge to the next reset, in capture cycles too
+(commits 6575a59 and ca496b5, outside the netlist). The floorplan check holds the core to 2257 um
+and the clock report judges pairs across the banks on the measured offset, signed. The ECO's second
+pass trims the loop's delay buffers on the first pass's routes (commit 3a9da48). Runs r25 and r26
+signed off on the way but failed the clock report (`runs/r25_full_run_handshake_mend.rst`,
+`runs/r26_eco_window_at_extraction.rst`).
 
 ## Targets and results
 
-Figures come from run r24, release 1.2.1's `make signoff` (commit d627082, RTL of commit ca8eb84),
-unless the row names another run. Records are in `runs/`.
+Figures come from run r27, release 1.3's `make signoff` (commit 3a9da48, stages up to the antenna
+stage from commit ca496b5 with the same inputs), unless the row names another run. Records are in
+`runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput, cycles per burst | at most 400 | 360 | r24 (`goals`, bench `workload`) |
-| bench runs | all pass | 16 of 16 on the RTL | r24 (`bench`) |
-| coverage, lines and branches | 90% each | 100% and 100% | r24 (`coverage`) |
-| mutants caught | 85% of 30, 70% of 20 control | 28 of 30 (93.3%), 19 of 20 (95%) | r24 (`mutants`) |
-| synthesized cells | planned 110,000, at most 165,000 | 112,426 logic cells as the command counts them, buffers and ties aside (122,339 with them) | r24 (`size`) |
-| setup at slow corner, placed with ideal clocks | within 5% of 8.695 ns (-0.43 ns) | **-0.627 ns** in the loop (E2 to S1), the loop's four stages -1.641 ns together, the banks' input -0.532 ns | r24 (`make stage-table` on the placed database) |
-| setup at slow corner, after the tree (max RC) | | -0.418 ns (TNS -56.3 ns) | r24 (flow) |
-| setup at slow corner, global routes after repair (max RC) | | -0.624 ns (TNS -195.8 ns) | r24 (flow) |
-| setup at slow corner, routed, extracted | 0 | met: +0.022 ns (sorter to the banks behind S2) | r24 (`slack`) |
-| level loop, four stages together at sign-off | 0 or more | met: +0.140 ns (E1 +0.031, E2 +0.030, E2 to S1 +0.025, S2 +0.055); the banks' input behind S2 +0.022 ns | r24 (`make stage-table`) |
-| hold, every corner and mode | 0 | met: +0.031 ns worst | r24 (`slack`) |
-| clock insertion and skew, `clk` registers, slow / fast | skew about 0.15 ns aimed at | mean 3.003 / 1.350 ns, spread 0.935 / 0.384 ns (the survivor banks' delay of about 0.7 ns is part of it by design) | r24 (clock report and `clocks`) |
-| level loop registers, clock spread at slow, the banks apart | at most 0.15 ns (specification, "Clock tree"; own clock report) | met: 0.130 ns (r22: 0.263 ns) | r24 (clock report) |
-| registers that talk, clock skew at slow | at most 0.3 ns (own clock report) | met: no capture pin over, widest 0.268 ns | r24 (clock report) |
-| clock-pin slew at typical | at most 150 ps | 114.4 ps, at the reader's `row[49]` behind its moved leaf buffer (r22: 50.2 ps) | r24 (`clocks`) |
-| slew and capacitance | the libraries' limits | no pin over; worst slew at slow 0.567 ns against 0.595 ns, worst load of a macro output 48.4 fF against 64 fF at typical | r24 (`electrical`) |
-| global-route overflow | none | 0 gcells | r24 |
-| routing | no violation | 0 (the detailed, antenna and ECO routes clean in their first sessions) | r24 (`routing`) |
-| antennas | none | 0 nets | r24 (`antenna`) |
-| LVS | clean | 11 of 11 items pass | r24 (`lvs`) |
-| DRC | clean | the kit's main deck finds nothing | r24 (`drc`) |
-| utilization (cells and macros over the core) | 52% at placement | 49.7% at scan stitching (the floorplan check allows three points under); 53.0% on the final layout | r24 (floorplan check, `placement`) |
-| die, 3:2 | at most 2850 x 1900 um | 2850 x 1900 um (5.415 mm2) | r24 (`goals`) |
-| scan chains | eight, by domain | 7 x 1177 on `clk`, 1 x 75 on `pclk`; shift simulation passes | r24 (own checks) |
-| static IR drop | at most 3% per rail | 0.32% (3.81 mV) `VDD`, 0.28% (3.39 mV) `VSS`, at 98.11 mW | r24 (`ir`, `power`) |
-| Liberty models against the block | within 20 ps | 11.2 ps worst (slow), 6.5 ps (fast) | r24 (`make check-liberty`) |
-| hand-off SDC against the block's own SDC | within 1 ps | 0.05 ps worst over both modes and corners | r24 (`make check-handoff-sdc`) |
+| throughput, cycles per burst | at most 400 | 360 | r27 (`goals`, bench `workload`) |
+| bench runs | all pass | 16 of 16 on the RTL | r27 (`bench`) |
+| coverage, lines and branches | 90% each | 100% and 100% | r27 (`coverage`) |
+| mutants caught | 85% of 30, 70% of 20 control | 28 of 30 (93.3%), 19 of 20 (95%) | r27 (`mutants`) |
+| synthesized cells | planned 110,000, at most 165,000 | 112,505 logic cells as the command counts them, buffers and ties aside (122,443 with them) | r27 (`size`) |
+| setup at slow corner, placed with ideal clocks | within 5% of 8.695 ns (-0.43 ns) | **-0.787 ns** in the loop (E2 to S1), the loop's four stages -1.698 ns together, the banks' input -0.537 ns | r27 (`make stage-table` on the placed database) |
+| setup at slow corner, after the tree (max RC) | | -0.275 ns (TNS -25.9 ns) | r27 (flow) |
+| setup at slow corner, global routes after repair (max RC) | | -0.680 ns (TNS -171.0 ns) | r27 (flow) |
+| setup at slow corner, routed, extracted | 0 | met: +0.023 ns (sorter to the banks behind S2) | r27 (`slack`) |
+| level loop, four stages together at sign-off | 0 or more | met: +0.275 ns (E1 +0.032, E2 +0.047, E2 to S1 +0.164, S2 +0.032); the banks' input behind S2 +0.023 ns | r27 (`make stage-table`) |
+| hold, every corner and mode | 0 | met: +0.031 ns worst | r27 (`slack`) |
+| clock insertion and skew, `clk` registers, slow / fast | skew about 0.15 ns aimed at | mean 2.918 / 1.309 ns, spread 1.006 / 0.408 ns (the survivor banks' offset of 0.706 ns at slow is part of it by design) | r27 (clock report and `clocks`) |
+| level loop registers, clock spread at slow, the banks apart | at most 0.15 ns (specification, "Clock tree"; own clock report) | met: 0.127 ns (r26: 0.164 ns) | r27 (clock report) |
+| registers that talk, clock skew at slow, less the banks' offset across the banks | at most 0.3 ns (own clock report) | met: no capture pin over, widest 0.281 ns | r27 (clock report) |
+| clock-pin slew at typical | at most 150 ps | 62.6 ps, at the history register `e1_history[130]` | r27 (`clocks`) |
+| slew and capacitance | the libraries' limits | no pin over; worst slew at slow 0.535 ns against 0.595 ns, worst load of a macro output 55.5 fF against 64 fF at typical | r27 (`electrical`) |
+| global-route overflow | none | 0 gcells | r27 |
+| routing | no violation | 0 | r27 (`routing`) |
+| antennas | none | 0 nets | r27 (`antenna`) |
+| LVS | clean | 11 of 11 items pass | r27 (`lvs`) |
+| DRC | clean | the kit's main deck finds nothing | r27 (`drc`) |
+| utilization (cells and macros over the core) | 52% at placement | 49.9% at scan stitching (the floorplan check allows three points under); 53.2% on the final layout | r27 (floorplan check, `placement`) |
+| core width | at least 2257 um (specification, "Main sizes") | 2839.7 um | r27 (floorplan check) |
+| die, 3:2 | at most 2850 x 1900 um | 2850 x 1900 um (5.415 mm2) | r27 (`goals`) |
+| scan chains | eight, by domain | 6 x 1177 and 1 x 1178 on `clk`, 1 x 76 on `pclk`; shift simulation passes | r27 (own checks) |
+| static IR drop | at most 3% per rail | 0.30% (3.57 mV) `VDD`, 0.28% (3.31 mV) `VSS`, at 99.94 mW | r27 (`ir`, `power`) |
+| Liberty models against the block | within 20 ps | 10.8 ps worst (slow), 6.3 ps (fast) | r27 (`make check-liberty`) |
+| hand-off SDC against the block's own SDC | within 1 ps | 0.04 ps worst over both modes and corners | r27 (`make check-handoff-sdc`) |
 
 DRC runs the kit's main rules, as a release of this size does (`extra_rules = false` in the
 sign-off configuration); the extra rules were not run on this layout.
@@ -70,27 +76,35 @@ sign-off configuration); the extra rules were not run on this layout.
 Closed:
 - Specification, interface, integration notes and design review in `doc/`.
 - Bit-exact reference model with its own tests, and the test vectors it writes (`model/`, `tests/cases/`).
-- RTL of every unit at full size, frozen at commit ca8eb84 (first frozen at e97ca78 and opened
-  again for the level loop). On this RTL the bench passes all 16 runs on the locked vectors,
+- RTL of every unit at full size. Since release 1.2.1 (RTL of commit ca8eb84) it changed in the
+  handshake receivers (commit 20ae7d5) and in the assertions, which lie outside the netlist
+  (commits 6575a59 and ca496b5). On this RTL the bench passes all 16 runs on the locked vectors,
   coverage is 100% of lines and branches, and the bench catches 28 of 30 drawn mutants and 19 of 20
   in control logic. The gate-level runs, equivalence, RTL match, structure and crossings pass on
-  r24's netlists (all in r24's sign-off run).
+  r27's netlists (all in r27's sign-off run).
 - The interface's meeting requests and the reset cases each have a directed scenario or a check in
-  the bench.
+  the bench. The handshake cases have tests that failed on the RTL before commit 20ae7d5 and pass
+  on it: in `reset_core`, CONFIG written while the core is held in reset (the boot order), written
+  in operation while the core is in reset, and written just before `rst_n` is asserted (24 tries);
+  in `reset_apb`, STATUS read back to back after an APB reset held across a burst. In `reset_both`,
+  24 rounds of scan shift with bursts in the tree, each with capture cycles that pulse `clk` or
+  `pclk` alone, fired `valid_lanes_first` on the RTL before commits 6575a59 and ca496b5 and
+  fire no assertion on it.
 - Constraints for the `func` and `shift` modes, with the `pclk` chain's scan ports on `pclk` and the
   handshake D pins out of hold timing in `shift` (written reason in the SDC).
 - Synthesis settings chosen from a measured comparison (`runs/synthesis_settings.rst`).
 - The outline, 2850 x 1900 um, and the pin order, written once and read by the floorplan.
 - Eight scan chains stitched by location, port buffers on every data, reset and scan port, and a
   shift simulation through each chain.
-- Sign-off: release 1.2.1's layout (r24) ends `SIGNOFF PASS` in `make signoff` and in
+- Sign-off: release 1.3's layout (r27) ends `SIGNOFF PASS` in `make signoff` and in
   `signoff run --release`, with setup and hold met at every corner and mode, no pin over a slew,
   load or fanout limit, no clock pin over its slew limit, no routing violation, antenna, DRC or LVS
   fault, and the IR drop and power within their limits. `signoff/pending` is empty.
-- The level loop's clock: its registers, the banks apart, within 0.130 ns of each other at the
-  slow corner, and no pair of registers that talk more than 0.3 ns apart (own clock report, r24).
+- The level loop's clock: its registers, the banks apart, within 0.127 ns of each other at the
+  slow corner, and no pair of registers that talk more than 0.3 ns apart, pairs across the banks
+  taken less the banks' measured offset of 0.706 ns, signed (own clock report, r27).
 - Hand-off views (`make handoff`): GDS, LEF abstract, netlist, SPEF, Liberty models at the slow and
-  fast corners and the chip's SDC of each mode, built in r09, r12, r17, r20, r22 and r24.
+  fast corners and the chip's SDC of each mode, built in r09, r12, r17, r20, r22, r24 and r27.
 - Own checks that the sign-off command does not make: proofs (SBY) that every tree register holds in
   the cycle after a stall, that the S1 registers never load in the cycle after the E2 registers, and
   that the pass-through delays by exactly two cycles, a four-state
@@ -99,17 +113,29 @@ Closed:
   order file, the Liberty models against the block's own port timing, and the hand-off SDC against
   the block's own SDC.
 
-Open (release 1.2.1, run r24; none of them is an item of the sign-off command, and
+Open (release 1.3, run r27; none of them is an item of the sign-off command, and
 `signoff/pending` is empty):
-- The leaf buffer that the ECO moved towards its driver gives the reader's `row[49]` the block's
-  worst clock-pin slew, 0.158 ns at slow and 114.4 ps at typical against the sign-off limit of
-  150 ps (r22: 50.2 ps at typical). The ECO judges the move on a placement estimate (0.083 ns) and
-  does not check the routed slew, so another layout could put such a pin over the limit.
-- The setup margin is small: +0.022 ns at the slow corner after the ECO's fourth pass, which gained
-  0.002 ns; the worst path is still the sorter's `child_largest` into a bank's `bank_path` (r24).
-- The placed design reads 49.7% utilization at the fixed 2850 x 1900 um outline, 2.3 points under
+- The setup margin is small: +0.023 ns at the slow corner after the ECO's fourth pass, which gained
+  nothing; the worst path is still the sorter's `child_largest` into a bank's `bank_path` (r27).
+- The ECO moves a leaf buffer that it keeps for the slew towards its driver, judged on a placement
+  estimate, and does not check the routed slew, so another layout could put such a pin over the
+  limit. In r27 the worst clock-pin slew is 62.6 ps at typical against 150 ps.
+- The placed design reads 49.9% utilization at the fixed 2850 x 1900 um outline, 2.1 points under
   the 52% target (the floorplan check allows three under and one over).
-- Three drawn mutants survive the bench (r24's mutants run, the same three as r20's and r22's; the
+- The ECO's second pass places the registers of a delay buffer that it passes from the buffer's
+  input arrival and their own wire, without an estimate of the moved pins (OpenROAD's
+  `estimate_parasitic_net` stopped that session with a segmentation fault). Only the third pass's
+  extraction reads them. In r27 it passed one buffer and its two registers came out inside the
+  window.
+- The bench's capture cycles check only that no assertion fires and that the block works after the
+  reset that follows. They do not check `scan_out` or any captured value, and they ran at
+  `LIST_SIZE` = 6 only. In the first round the captures follow a 300-cycle shift that has carried
+  both bursts out of the tree, so only the later rounds meet bursts in flight.
+- How soon after `lvl_ready` rises the core is configured after a core reset is not measured by
+  the bench. It checks the settings of the first burst after the reset, word for word.
+- The placement of the pass-through registers at the mouths of row N2's gaps is done by the
+  placement stage and is not read back by a check.
+- Three drawn mutants survive the bench (r27's mutants run, the same three as r24's; the
   check passes its bars, so they have no pending row). The tests that would catch two of them are not yet in the bench.
   - `eq_level_reader.sv` line 55, `threshold_minus4[0]` stuck at 0: equivalent at every port. The
     value is minus four times the diagonal, so its two low bits are always 0. The sign-off
@@ -127,7 +153,8 @@ Open (release 1.2.1, run r24; none of them is an item of the sign-off command, a
     rather than the settings written before the reset. The bench's APB-reset tests start their
     bursts 30 `pclk` cycles after the reset. A test that writes settings, pulses `presetn` at 80
     positions about one `clk` cycle apart and checks every word of a burst started two `clk`
-    cycles after each assertion catches it.
+    cycles after each assertion catches it. This description dates from the RTL before the
+    handshake receivers were mended and has not been checked again on the mended RTL.
 
 ## Using the repository
 
@@ -153,7 +180,8 @@ against the block, which builds the hand-off views), writes the IR sources from 
 `signoff run signoff/greenshank_eq.toml` in full (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`
 from that run). Each stage saves a database in `build/flow/`, and
 a stage is redone when the content of its inputs changes. `THREADS` (default 8) is pinned in every
-stage so runs repeat exactly (r17 repeated r15 to the last digit, r20 repeated r18's stages from the tree to the ECO, and r24 repeated r22's up to the antenna stage). It is part of every stage's
+stage so runs repeat exactly (r17 repeated r15 to the last digit, r20 repeated r18's stages from the tree to the ECO, r24 repeated r22's up to the antenna stage, and r27 repeated r25's up to the antenna stage and
+r26's copy of the ECO's first pass). It is part of every stage's
 stamp, so any target that depends on a database, `make pin-tables` too, redoes every stage when it
 is run in a build with another `THREADS`.
 
@@ -161,7 +189,12 @@ Checks that are seen to fail on a bad input: `make formal-mutants` (each proof o
 the RTL), `make xcheck-mutant` (a control register without its reset) `make check-pin-order-swap`
 (two pins exchanged in a copy of the pin order file), `make check-liberty` (the slow model given at
 the fast corner) and `make check-handoff-sdc` (a copy of the `func` SDC at the slow corner with
-`lvl_data`'s maximum input delay 5 ps short, run by hand on run r17's build).
+`lvl_data`'s maximum input delay 5 ps short, run by hand on run r17's build). The floorplan
+check failed on a copy of r25's stitched database with the core narrowed to 2252 um (`FAIL core
+width at least 2257 um: 2252.0 x 1886.2 um`), and the clock report's bank-pair check failed on a
+copy of r25's tree database with four `sg13g2_buf_8` ahead of the clock pin of the tree control's
+`loop_level[1]` register (815 capture pins over, 624 of them bank registers that the earlier rule
+of 1.4 ns either way passed). Each new bench test failed on the RTL before its mend (see Closed).
 
 `make pin-tables PIN_RUN=rNN PIN_COMMIT=HASH` writes the pin tables of the integration notes from the
 final database of that run.
@@ -198,6 +231,13 @@ signal port's setup and hold slack on the flat routed block within 1 ps).
 | `runs/` | run table and records |
 
 ## Release
+
+Release 1.3 is the commit tagged `v1.3`: the flow, constraints, RTL, bench, sign-off
+configuration and empty pending list of commit 3a9da48, from which run r27's `make signoff` ran
+(stages up to the antenna stage from commit ca496b5 in the same build, with the same inputs), with
+that run's records (`runs/signoff.csv` written by it), this README, the specification's clock-tree
+figures, the integration notes and their pin tables updated to r27. It has new RTL in the handshake
+receivers and a new layout, and it replaces release 1.2.1. The block is signed off at 1.3.
 
 Release 1.2.1 is commit 97efc66 (tag `v1.2.1`): the flow, constraints, RTL, sign-off configuration
 and empty pending list of commit d627082, from which run r24's `make signoff` ran in a fresh clone
