@@ -14,8 +14,8 @@ fresh clone of commit ca496b5 with an empty build folder, then, in the same buil
 THREADS=8 SIGNOFF_FLAGS=--record` at commit 3a9da48, which changed no input of a stage up to the
 antenna stage (`runs/r27_release_1_3.rst`). The sign-off run ends `SIGNOFF PASS greenshank_eq: 28
 passed; not applicable: lock, frozen, rebuilt, levels, faults, record`, every own check passes,
-`signoff/pending` is empty, and `signoff run --release` on the release commit ends in `SIGNOFF
-PASS` too. Setup is met with 0.023 ns at the slow corner and hold with 0.031 ns at the fast corner.
+`signoff/pending` is empty, and `signoff run --release` on the release commit (8576840, in r27's
+build) ends in `SIGNOFF PASS greenshank_eq: 29 passed` too. Setup is met with 0.023 ns at the slow corner and hold with 0.031 ns at the fast corner.
 The level loop's registers, the banks apart, spread over 0.127 ns of clock arrival (the
 specification's limit is 0.15 ns), and no capture pin sees more than 0.3 ns of skew from a register
 that talks to it, with pairs across the survivor banks judged less the banks' measured offset of
@@ -170,8 +170,9 @@ on the stitched database, `make scan-sim`, `make formal` (the short proofs) and 
 flow and the checks on its database form one lane, and the model and function checks and the proofs
 and four-state run go in two lanes beside it. Each step writes its log to `build/ci/`. The run ends
 with a summary of every step and the last lines of each failed step's log, prints
-`N passed, M failed` and exits non-zero on any failure. A run on a clean clone of commit 97efc66
-(release 1.2.1) took 12.9 minutes on 15 cores (9 passed, 0 failed), with the flow lane the longest.
+`N passed, M failed` and exits non-zero on any failure. A run on a clean clone of commit 8576840
+(release 1.3) took 14.6 minutes on 15 cores (9 passed, 0 failed), with the flow lane the longest,
+while `signoff run --release` ran beside it.
 
 `make signoff` builds everything from the sources to GDS (stages `cts`, `groute`, `route`,
 `antenna`, `eco` and `finish` after `stitch`), then runs the own checks (floorplan and scan targets,
@@ -232,7 +233,7 @@ signal port's setup and hold slack on the flat routed block within 1 ps).
 
 ## Release
 
-Release 1.3 is the commit tagged `v1.3`: the flow, constraints, RTL, bench, sign-off
+Release 1.3 is commit 8576840 (tag `v1.3`): the flow, constraints, RTL, bench, sign-off
 configuration and empty pending list of commit 3a9da48, from which run r27's `make signoff` ran
 (stages up to the antenna stage from commit ca496b5 in the same build, with the same inputs), with
 that run's records (`runs/signoff.csv` written by it), this README, the specification's clock-tree
