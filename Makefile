@@ -272,7 +272,7 @@ ci-early: $(BUILD)/5_stitch.odb
 SIGNOFF_FLAGS ?=
 signoff: $(BUILD)/9_final.odb
 	@failed=0; \
-	for target in check-floorplan check-pin-order scan-sim clock-report check-tm2 formal xcheck check-liberty; do \
+	for target in check-floorplan check-pin-order scan-sim clock-report check-tm2 check-antenna-gds formal xcheck check-liberty; do \
 	  $(MAKE) --no-print-directory $$target || { echo "FAIL $$target"; failed=1; }; \
 	done; \
 	$(MAKE) --no-print-directory ir-sources IR_DB=$(BUILD)/9_final.odb || { echo "FAIL ir-sources"; failed=1; }; \
@@ -284,7 +284,7 @@ clean:
 
 # Own checks: IR sources, TopMetal2, formal proofs, four-state simulation
 
-.PHONY: ir-sources check-tm2 formal formal-mutants xcheck xcheck-mutant
+.PHONY: ir-sources check-tm2 check-antenna-gds check-antenna-gds-case formal formal-mutants xcheck xcheck-mutant
 
 # Sources where the chip's TopMetal2 lines cross the TopMetal1 straps, from the grid in the database
 IR_DB ?= $(BUILD)/5_place.odb
@@ -298,6 +298,55 @@ TM2_GDS ?= $(BUILD)/9_final.gds
 PYTHON_EXE ?= python3
 check-tm2:
 	$(PYTHON_EXE) scripts/check_no_topmetal2.py $(TM2_GDS)
+
+# Strict antenna check on a GDS, by default the final one. The kit's antenna deck is copied at run
+# time into the check's folder and edited so that a diode or driver protects a gate only from the
+# metal layer on which it joins the gate's wires, and no gate counts as having a diode; it then sees
+# the gates and wires inside the SRAMs, which the flow's antenna checker does not. The deck runs
+# again only when the GDS, the edited deck or the top cell changed (it takes over half an hour on the
+# block); scripts/check_antenna_gds.py reads its report and fails on any gate over its limit.
+ANTENNA_GDS ?= $(BUILD)/9_final.gds
+ANTENNA_DEF ?= $(BUILD)/9_final.def
+ANTENNA_TOP ?= greenshank_eq
+ANTENNA_DIR ?= build/antenna_gds
+ANTENNA_THREADS ?= 4
+ANTENNA_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+check-antenna-gds:
+	@test -f $(ANTENNA_GDS) || { echo "ANTENNA GDS FAIL: no GDS $(ANTENNA_GDS)"; exit 1; }
+	@mkdir -p $(ANTENNA_DIR)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_DIR)/strict.drc
+	inputs=$$({ sha256sum < $(ANTENNA_GDS); sha256sum < $(ANTENNA_DIR)/strict.drc; echo $(ANTENNA_TOP); } | sha256sum); \
+	if [ "$$inputs" != "$$(cat $(ANTENNA_DIR)/inputs 2>/dev/null)" ]; then \
+	  rm -f $(ANTENNA_DIR)/inputs $(ANTENNA_DIR)/strict.lyrdb; \
+	  /usr/bin/time -f "deck time %e s, peak memory %M kB" klayout -b -r $(ANTENNA_DIR)/strict.drc \
+	    -rd input=$(abspath $(ANTENNA_GDS)) -rd topcell=$(ANTENNA_TOP) -rd report=$(abspath $(ANTENNA_DIR))/strict.lyrdb \
+	    -rd threads=$(ANTENNA_THREADS) > $(ANTENNA_DIR)/strict.log 2>&1; \
+	  echo "$$inputs" > $(ANTENNA_DIR)/inputs; \
+	else echo "strict antenna deck: report of the same GDS and deck kept"; fi
+	python3 scripts/check_antenna_gds.py --deck $(ANTENNA_DIR)/strict.drc --log $(ANTENNA_DIR)/strict.log \
+	  --report $(ANTENNA_DIR)/strict.lyrdb $(if $(ANTENNA_DEF),--def $(ANTENNA_DEF) $(GDS_LEFS:%=--lef %)) \
+	  2>&1 | tee $(ANTENNA_DIR)/check.log
+
+# The strict antenna check must fail on a gate whose Metal4 plate joins its driver only through
+# Metal5, which the kit's deck passes, and pass once a Metal4 wire joins them too (scripts/antenna_case.py)
+ANTENNA_CASE_DIR := build/antenna_case
+check-antenna-gds-case:
+	rm -rf $(ANTENNA_CASE_DIR)
+	mkdir -p $(ANTENNA_CASE_DIR)
+	for kind in bad good; do \
+	  klayout -b -r scripts/antenna_case.py -rd out=$(ANTENNA_CASE_DIR)/$$kind.gds -rd kind=$$kind; \
+	done
+	if $(MAKE) --no-print-directory check-antenna-gds ANTENNA_GDS=$(ANTENNA_CASE_DIR)/bad.gds ANTENNA_DEF= \
+	    ANTENNA_TOP=antenna_case ANTENNA_DIR=$(ANTENNA_CASE_DIR)/bad > $(ANTENNA_CASE_DIR)/bad.log 2>&1; then \
+	  echo "FAIL: Metal4 plate joined only through Metal5 not caught"; exit 1; \
+	fi
+	grep -q '^ANTENNA GDS FAIL: 1 gates over' $(ANTENNA_CASE_DIR)/bad.log
+	grep -E 'gate at .*: Ant.b_Metal4 2[0-9]{2}\.[0-9] against 200' $(ANTENNA_CASE_DIR)/bad.log
+	$(MAKE) --no-print-directory check-antenna-gds ANTENNA_GDS=$(ANTENNA_CASE_DIR)/good.gds ANTENNA_DEF= \
+	  ANTENNA_TOP=antenna_case ANTENNA_DIR=$(ANTENNA_CASE_DIR)/good > $(ANTENNA_CASE_DIR)/good.log 2>&1
+	grep -q '^ANTENNA GDS PASS' $(ANTENNA_CASE_DIR)/good.log
+	@echo "PASS: plate joined through Metal5 caught, plate joined on Metal4 passed"
 
 # Proofs: tree registers hold after a stall, pass-through delay in the unit and at the top.
 # The full tree proof (PDR on the whole datapath) takes about 9 minutes, the rest about 2.

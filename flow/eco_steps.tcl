@@ -96,6 +96,8 @@ proc hold_cells_for_repair {} {
 proc route_touched_cells {pass before extra_nets} {
   global build_dir
   set block [ord::get_db_block]
+  # diodes for the SRAM pins and driven gates that the pass's buffers leave without one
+  place_macro_diodes "ECO pass $pass"
   set touched {}
   set swapped {}
   set resized 0

@@ -8,6 +8,11 @@ set ::clock_tree_built 1
 load_stage 6_cts
 set_corner_rc
 
+# Diodes beside the SRAMs' inputs and the gates that they drive (see route_repair.tcl), legalized
+# before the first routes, and again after the repairs below for the cells that those add
+place_macro_diodes_legalized "before global routing"
+global_connect
+
 # Keep-out over the SRAMs for the global router (see route_layers.tcl), taken away before saving
 # The strip between the die edge and the core stays open: closed, it took the Metal4 that the
 # pass-through wires need beside macros L2 and L4 to step to their tracks, and 270 Metal5 shorts
@@ -77,6 +82,7 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 
 set repair_report $build_dir/reports/7_groute_congestion_repair_timing.rpt
 global_route -start_incremental
+place_macro_diodes "after timing repair"
 detailed_placement -max_displacement {1000 400}
 global_route -end_incremental -congestion_report_file $repair_report -allow_congestion
 check_overflow $repair_report "timing repair"

@@ -64,3 +64,146 @@ proc buffer_beside_driver {driver name} {
   }
   return $buffer
 }
+
+# Diodes beside the SRAMs' inputs and beside the gates that the SRAMs drive
+# The router reaches an SRAM pin on Metal2 from the pin edge and may climb from there to Metal4 or
+# Metal5 before it meets the net's driver. The gate behind the pin then collects every wire on the
+# pin's side of that climb, together with the SRAM's own wire to it, and a driver or diode protects
+# it only from the layer on which it joins those wires. The antenna checker of the flow judges the
+# pin from the SRAM's abstract and does not see this; the strict antenna check on the GDS does
+# (make check-antenna-gds). An sg13g2_antennanp beside the pin joins the pin's wires on the lowest
+# layers wherever the route climbs, and one beside each gate that an SRAM output drives does the
+# same for that gate, whose driver inside the SRAM joins only at the pin.
+# An input pin counts as protected when a diode or a driving cell of its net lies within
+# $::macro_diode_reach of the pin; a driven gate, when a diode of its net lies that close to the
+# gate. New diodes are placed at the pin or gate, PLACED, and left to the caller's legalization.
+# Returns the number of diodes added.
+set ::macro_diode_reach 40.0
+set ::macro_diode_master sg13g2_antennanp
+
+proc macro_diode_count {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match macro_diode_* [$inst getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc iterm_center {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return [list $x $y]
+}
+
+proc inst_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Cells of a net within the reach of a point, as Manhattan distance between cell centre and point
+proc net_cell_near {net point reach kind} {
+  lassign $point x y
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    switch $kind {
+      diode {
+        if {[$master getName] ne $::macro_diode_master} continue
+      }
+      protector {
+        if {[$master getName] ne $::macro_diode_master && ![$iterm isOutputSignal]} continue
+      }
+    }
+    lassign [inst_center $inst] cx cy
+    if {abs($cx - $x) + abs($cy - $y) <= $reach} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc place_macro_diodes {label} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set reach [expr {round($::macro_diode_reach * $micron)}]
+  set master [[ord::get_db] findMaster $::macro_diode_master]
+  if {$master eq "NULL"} {
+    error "no master $::macro_diode_master"
+  }
+  set diode_pin [$master findMTerm A]
+  set number [macro_diode_count]
+  set targets {}
+  set inputs 0
+  set gates 0
+  foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    set outline [$macro getBBox]
+    foreach iterm [$macro getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      if {[$iterm isInputSignal] || ([$iterm getIoType] eq "INPUT")} {
+        incr inputs
+        # at the pin, outside the macro's edge that it lies on
+        lassign [iterm_center $iterm] x y
+        if {[net_cell_near $net [list $x $y] $reach protector]} continue
+        if {$y - [$outline yMin] < [$outline yMax] - $y} {
+          set y [expr {[$outline yMin] - 2 * $micron}]
+        } else {
+          set y [expr {[$outline yMax] + 2 * $micron}]
+        }
+        lappend targets [list $net $x $y]
+      } elseif {[$iterm isOutputSignal]} {
+        foreach load [$net getITerms] {
+          set inst [$load getInst]
+          if {$inst eq $macro || ![$load isInputSignal]} continue
+          if {[[$inst getMaster] getName] eq $::macro_diode_master} continue
+          incr gates
+          set point [inst_center $inst]
+          if {[net_cell_near $net $point $reach diode]} continue
+          lappend targets [list $net {*}$point]
+        }
+      }
+    }
+  }
+  foreach target $targets {
+    lassign $target net x y
+    while {[$block findInst macro_diode_$number] ne "NULL"} {
+      incr number
+    }
+    set diode [odb::dbInst_create $block $master macro_diode_$number]
+    $diode setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+  }
+  puts "macro diodes $label: [llength $targets] added for $inputs SRAM input pins and $gates gates driven\
+    by SRAM outputs, [macro_diode_count] in all"
+  return [llength $targets]
+}
+
+# Diodes added on a legal placement and legalized alone, every other cell held where it is
+proc place_macro_diodes_legalized {label} {
+  set block [ord::get_db_block]
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  set added [place_macro_diodes $label]
+  if {$added > 0} {
+    detailed_placement -max_displacement {1000 400}
+  }
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  return $added
+}
