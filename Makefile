@@ -329,12 +329,13 @@ check-antenna-gds:
 	  2>&1 | tee $(ANTENNA_DIR)/check.log
 
 # The strict antenna check must fail on a gate whose Metal4 plate joins its driver only through
-# Metal5, which the kit's deck passes, and pass once a Metal4 wire joins them too (scripts/antenna_case.py)
+# Metal5 at a ratio of about 285, which the kit's deck passes, list a smaller plate at about 209 as
+# standing, and pass once a Metal4 wire joins plate and driver (scripts/antenna_case.py)
 ANTENNA_CASE_DIR := build/antenna_case
 check-antenna-gds-case:
 	rm -rf $(ANTENNA_CASE_DIR)
 	mkdir -p $(ANTENNA_CASE_DIR)
-	for kind in bad good; do \
+	for kind in bad near good; do \
 	  klayout -b -r scripts/antenna_case.py -rd out=$(ANTENNA_CASE_DIR)/$$kind.gds -rd kind=$$kind; \
 	done
 	if $(MAKE) --no-print-directory check-antenna-gds ANTENNA_GDS=$(ANTENNA_CASE_DIR)/bad.gds ANTENNA_DEF= \
@@ -342,11 +343,15 @@ check-antenna-gds-case:
 	  echo "FAIL: Metal4 plate joined only through Metal5 not caught"; exit 1; \
 	fi
 	grep -q '^ANTENNA GDS FAIL: 1 gates over' $(ANTENNA_CASE_DIR)/bad.log
-	grep -E 'gate at .*: Ant.b_Metal4 2[0-9]{2}\.[0-9] against 200' $(ANTENNA_CASE_DIR)/bad.log
+	grep -E 'over: gate at .*: Ant.b_Metal4 2[3-9][0-9]\.[0-9] against 200' $(ANTENNA_CASE_DIR)/bad.log
+	$(MAKE) --no-print-directory check-antenna-gds ANTENNA_GDS=$(ANTENNA_CASE_DIR)/near.gds ANTENNA_DEF= \
+	  ANTENNA_TOP=antenna_case ANTENNA_DIR=$(ANTENNA_CASE_DIR)/near > $(ANTENNA_CASE_DIR)/near.log 2>&1
+	grep -E 'standing: gate at .*: Ant.b_Metal4 2[01][0-9]\.[0-9] against 200' $(ANTENNA_CASE_DIR)/near.log
+	grep -q '^ANTENNA GDS PASS: .*(1 gates over 200' $(ANTENNA_CASE_DIR)/near.log
 	$(MAKE) --no-print-directory check-antenna-gds ANTENNA_GDS=$(ANTENNA_CASE_DIR)/good.gds ANTENNA_DEF= \
 	  ANTENNA_TOP=antenna_case ANTENNA_DIR=$(ANTENNA_CASE_DIR)/good > $(ANTENNA_CASE_DIR)/good.log 2>&1
-	grep -q '^ANTENNA GDS PASS' $(ANTENNA_CASE_DIR)/good.log
-	@echo "PASS: plate joined through Metal5 caught, plate joined on Metal4 passed"
+	grep -q '^ANTENNA GDS PASS: .*(0 gates over 200' $(ANTENNA_CASE_DIR)/good.log
+	@echo "PASS: plate joined through Metal5 caught, smaller plate standing, plate joined on Metal4 passed"
 
 # Proofs: tree registers hold after a stall, pass-through delay in the unit and at the top.
 # The full tree proof (PDR on the whole datapath) takes about 9 minutes, the rest about 2.

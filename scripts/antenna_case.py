@@ -1,10 +1,11 @@
 # Test layouts for the strict antenna check (make check-antenna-gds-case), run by KLayout:
-#   klayout -b -r scripts/antenna_case.py -rd out=FILE.gds -rd kind=bad|good
+#   klayout -b -r scripts/antenna_case.py -rd out=FILE.gds -rd kind=bad|near|good
 # One transistor gate of 0.2 um2 (0.2 x 1 um) has a contact stack up to a Metal4 plate of 55 um2
 # beside it. Its driver, a diffusion 70 um away, is stacked up to Metal5 and joins the plate only
 # through a Metal5 bridge and one Via4. In the bad layout the gate's wires up to Metal4 thus hold no
 # diode or driver, and their Metal4 area over the gate area is about 280 against the limit of 200;
-# the kit's antenna deck passes it, since the driver lies on the net at Metal5. In the good layout
+# the kit's antenna deck passes it, since the driver lies on the net at Metal5. The near layout has a
+# plate of 40 um2 (about 209, over the limit but within the 220 that may stand). In the good layout
 # a Metal4 wire joins the plate to the driver's stack as well, so the driver protects the gate from
 # Metal4 on, and the strict deck must find nothing. Layer numbers are the kit's drawing layers.
 import pya
@@ -20,8 +21,8 @@ def box(layer, x1, y1, x2, y2):
     top.shapes(layer).insert(pya.Box(round(x1 * 1000), round(y1 * 1000), round(x2 * 1000), round(y2 * 1000)))
 
 
-if kind not in ("bad", "good"):  # noqa: F821 (set by -rd)
-    raise ValueError("kind must be bad or good")
+if kind not in ("bad", "near", "good"):  # noqa: F821 (set by -rd)
+    raise ValueError("kind must be bad, near or good")
 stack = [(CONT, METAL1), (VIA1, METAL2), (VIA2, METAL3), (VIA3, METAL4)]
 # the gate and its poly landing
 box(ACTIV, 0, 0, 2, 1)
@@ -31,7 +32,7 @@ for cut, metal in stack:
     box(cut, 0.9, 1.7, 1.06, 1.86)
     box(metal, 0.7, 1.5, 1.3, 2.1)
 # the Metal4 plate on the gate
-box(METAL4, 0, 3, 55, 4)
+box(METAL4, 0, 3, 55, 3.72 if kind == "near" else 4)  # noqa: F821
 box(METAL4, 0.7, 1.5, 1.3, 4)
 # the driver's diffusion, stacked to Metal5, and the Metal5 bridge down to the plate
 box(ACTIV, 70, 0, 72, 2)

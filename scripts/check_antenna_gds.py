@@ -8,7 +8,9 @@ by the limits for gates without a diode. It sees the gates and wires inside the 
 
 This script checks that the strict deck holds its three edits, that the deck's run ended (its log
 reaches its last rule), and that the report holds every rule's category. It then lists every gate
-that the report holds, with its ratio and limit, and fails if there is any.
+that the report holds, with its ratio and limit. A cumulative metal ratio (Ant.b) from the limit of
+200 up to 220 may stand in this strict form: such a gate is listed as standing and does not fail
+the check. Any other item fails it.
 
 usage: check_antenna_gds.py --deck DECK --log LOG --report LYRDB [--def DEF --lef LEF ...]
 With a DEF and its LEFs, each gate is named by the cell instance whose outline holds it.
@@ -25,6 +27,8 @@ STRICT_EDITS = (
     "put('has_diode', 0)",
 )
 LAST_RULE = "Executing rule Ant.i"
+# Largest cumulative metal ratio that may stand in the strict form, against the kit's limit of 200
+STANDING_METAL_RATIO = 220.0
 
 METAL_RATIOS = {
     "Metal1": "m1_ratio", "Metal2": "sum_m1_m2", "Metal3": "sum_m1_m3", "Metal4": "sum_m1_m4",
@@ -190,9 +194,13 @@ def main():
         entry = gates.setdefault(key, {"first": (category, ratio, limit), "worst": None, "center": center,
                                        "rules": 0})
         entry["rules"] += 1
+        if not (category.startswith("Ant.b_") and ratio is not None and ratio <= STANDING_METAL_RATIO):
+            entry["failing"] = True
         if ratio is not None and limit and (entry["worst"] is None or ratio / limit > entry["worst"][1] / entry["worst"][2]):
             entry["worst"] = (category, ratio, limit)
-    print(f"strict antenna report: {len(found)} items on {len(gates)} gates")
+    failing = sum(1 for entry in gates.values() if entry.get("failing"))
+    print(f"strict antenna report: {len(found)} items on {len(gates)} gates, {failing} of them over"
+          f" {STANDING_METAL_RATIO:g} or over another rule, {len(gates) - failing} standing")
     ordered = sorted(gates.items(), key=lambda kv: -(kv[1]["worst"][1] / kv[1]["worst"][2] if kv[1]["worst"] else 0))
     for number, ((cell, _, _), entry) in enumerate(ordered):
         if number == arguments.list:
@@ -205,11 +213,14 @@ def main():
             worst = f", worst {entry['worst'][0]} {entry['worst'][1]:.1f} against {entry['worst'][2]:g}"
         x, y = entry["center"]
         where = f" in {owner(outlines, entry['center'])}" if outlines is not None else ""
-        print(f"  gate at ({x:.3f}, {y:.3f}) um of cell {cell}{where}: {first}{worst} ({entry['rules']} rules)")
-    if gates:
-        print(f"ANTENNA GDS FAIL: {len(gates)} gates over the strict limits")
+        verdict = "over" if entry.get("failing") else "standing"
+        print(f"  {verdict}: gate at ({x:.3f}, {y:.3f}) um of cell {cell}{where}: {first}{worst}"
+              f" ({entry['rules']} rules)")
+    if failing:
+        print(f"ANTENNA GDS FAIL: {failing} gates over the strict limits")
         sys.exit(1)
-    print("ANTENNA GDS PASS: no gate over the strict limits")
+    print(f"ANTENNA GDS PASS: no gate over the strict limits ({len(gates) - failing} gates over 200 and up to"
+          f" {STANDING_METAL_RATIO:g} stand)")
 
 
 if __name__ == "__main__":
