@@ -38,6 +38,13 @@ The LEF carries no antenna areas, so the chip's antenna check does not see the b
 drivers on a net that crosses the edge. The chip should place a diode (``sg13g2_antennanp``) beside
 each pin on such nets.
 
+Inside the block, every SRAM input pin has a diode or a driver beside it, and every gate that an
+SRAM output drives has a diode beside it. The GDS of run r28 passes the kit's antenna deck in a
+stricter form (``make check-antenna-gds``), which sees the SRAMs' own gates and wires and counts a
+diode or driver only from the layer on which it joins a gate's wires. Two gates of one cell of the
+LLR output stand at a cumulative Metal4 ratio of 200.1 against 200, which that check allows up to
+220.
+
 The parasitics are extracted once with OpenRCX and the kit's rules, which hold a single nominal
 corner. Max RC and min RC are that extraction with both capacitances scaled by 1.12 and 0.88, as
 the sign-off timing takes them from the same rules. The slow corner takes max RC
@@ -88,13 +95,13 @@ Some timing is not in the models:
 (routed netlist, the same corner's SPEF, the block's ``func`` constraints without drivers). It fails
 where a port differs by more than 20 ps, is timed on one side only, or where either run does not
 complete. The reset ports are shown and not compared, for the reason above. On the final layout of
-run r27 every compared port agrees within 11 ps:
+run r28 every compared port agrees within 11 ps:
 
 ======  ================  ===================================  ===================================
 Corner  Ports compared    Largest setup difference             Largest hold difference
 ======  ================  ===================================  ===================================
-slow    483               -9.1 ps (``lvl_valid``)              -10.8 ps (``lvl_data[64]``)
-fast    483               -5.3 ps (``lvl_data[6]``)            -6.3 ps (``lvl_data[113]``)
+slow    483               -10.8 ps (``lvl_valid``)             -9.2 ps (``lvl_data[67]``)
+fast    483               -4.9 ps (``lvl_data[7]``)            -5.7 ps (``pass_out_data[57]``)
 ======  ================  ===================================  ===================================
 
 A positive difference means the model gives more slack than the flat block.
@@ -108,23 +115,23 @@ corner is written from it on the final layout, with every port delay counted fro
 instead. It names ports and clocks, and keeps the block's clocks, uncertainty, derates, output
 loads, case analysis and exceptions; only a timing exception may name inner pins, as the ``shift``
 SDC's hold exception at the handshake D pins does, for a chip that times the block's netlist flat.
-For example, on the final layout of run r27 the reference register's clock arrives 2.972 ns (late)
-and 2.689 ns (early) after the edge at ``clk`` at the slow corner, so the ``lvl_data`` budget of
-3.5 ns becomes an input delay of 6.472 ns and its minimum of 0 ns one of 2.689 ns (read from the
+For example, on the final layout of run r28 the reference register's clock arrives 2.942 ns (late)
+and 2.662 ns (early) after the edge at ``clk`` at the slow corner, so the ``lvl_data`` budget of
+3.5 ns becomes an input delay of 6.442 ns and its minimum of 0 ns one of 2.662 ns (read from the
 hand-off ``func`` SDC of the slow corner).
 
 ``make check-handoff-sdc`` holds each hand-off SDC to the block's own SDC of its mode: on the flat
 routed netlist with the SDC's corner's SPEF, it reads every signal port's setup and hold slack under
 both and fails where the two differ by more than 1 ps, where a port is timed under one only, or
-where a session does not complete. On the final layout of run r27:
+where a session does not complete. On the final layout of run r28:
 
 =====  ======  ================  ===========================================
 Mode   Corner  Figures compared  Largest difference
 =====  ======  ================  ===========================================
-func   slow    1038              -0.03 ps (``pass_out_data[116]`` setup)
-func   fast    1038              +0.04 ps (``lvl_data[64]`` hold)
-shift  slow    1056              +0.03 ps (``lvl_data[116]`` setup)
-shift  fast    1056              +0.04 ps (``lvl_data[64]`` hold)
+func   slow    1038              -0.02 ps (``pwdata[2]`` hold)
+func   fast    1038              +0.03 ps (``paddr[0]`` setup)
+shift  slow    1056              +0.03 ps (``prdata[8]`` setup)
+shift  fast    1056              +0.04 ps (``penable`` setup)
 =====  ======  ================  ===========================================
 
 The differences are the rounding of the written delays to 0.1 ps. The check was seen to fail on a
@@ -218,7 +225,7 @@ every port. The budgets hold for an ``sg13g2_buf_2`` driving each input and 10 f
 In ``func`` the scan ports have no budget, because ``test_mode``, ``scan_en`` and ``scan_in`` are held
 at 0 and ``scan_out`` is constant. The resets have no budget in ``func`` either. They are
 asynchronous, and inside the block the path from each reset pin is bounded to one period of its own
-clock (see `Timing models`_). The ``pclk`` chain is chain 3 in run r27 (see `Scan`_).
+clock (see `Timing models`_). The ``pclk`` chain is chain 3 in run r28 (see `Scan`_).
 
 
 Clocks and resets
@@ -254,32 +261,32 @@ Clock insertion delay
 ---------------------
 
 The block's clock report (``make clock-report``) read these figures on the final database of run
-r27. It times the clock from the edge at the clock pin to every sink, with the routes extracted by
+r28. It times the clock from the edge at the clock pin to every sink, with the routes extracted by
 the kit's OpenRCX rules in a session of their own, scaled to max RC at the slow corner and min RC
 at the fast one (as the flow's ECO and the sign-off read them), and takes each sink midway between
 its early and late arrival; the derates are not in its figures. Skew is the spread from the
-earliest to the latest register. The survivor banks' registers are clocked 0.706 ns after the rest
-of the level loop by design (the clock report's offset at the slow corner, group means 3.627 and
-3.614 ns), and they hold the latest arrivals, so most of the spread is theirs. The list writer's
-info registers, 1.5 ns after the mean in run r17, are at 2.922 and 2.910 ns (group means): the tree stage keeps their clock gates on
+earliest to the latest register. The survivor banks' registers are clocked 0.661 ns after the rest
+of the level loop by design (the clock report's offset at the slow corner, group means 3.575 and
+3.538 ns), and they hold the latest arrivals, so most of the spread is theirs. The list writer's
+info registers, 1.5 ns after the mean in run r17, are at 2.878 and 2.867 ns (group means): the tree stage keeps their clock gates on
 their side of list macro C1 since run r16.
 
 =============================================  =========================  =========================
-Figure (ns, run r27)                           slow (1.08 V, 125 °C)      fast (1.32 V, -40 °C)
+Figure (ns, run r28)                           slow (1.08 V, 125 °C)      fast (1.32 V, -40 °C)
 =============================================  =========================  =========================
-``clk`` registers (8,240), earliest            2.663                      1.203
-``clk`` registers, mean                        2.918                      1.309
-``clk`` registers, latest                      3.669                      1.610
-``clk`` skew                                   1.006                      0.408
-``clk`` SRAM clock pins (14)                   2.700 to 2.823             1.223 to 1.277
-``pclk`` registers (76), earliest              0.813                      0.361
-``pclk`` registers, mean                       0.854                      0.375
-``pclk`` registers, latest                     0.916                      0.405
+``clk`` registers (8,240), earliest            2.627                      1.181
+``clk`` registers, mean                        2.889                      1.291
+``clk`` registers, latest                      3.623                      1.576
+``clk`` skew                                   0.996                      0.395
+``clk`` SRAM clock pins (14)                   2.659 to 2.833             1.204 to 1.273
+``pclk`` registers (76), earliest              0.812                      0.361
+``pclk`` registers, mean                       0.853                      0.375
+``pclk`` registers, latest                     0.915                      0.405
 ``pclk`` skew                                  0.103                      0.044
 =============================================  =========================  =========================
 
-The sign-off timing counts the port budgets from a mean register arrival. On run r27's final
-database it read 2.918 ns for ``clk`` and 0.854 ns for ``pclk`` at the slow corner and 1.309 and
+The sign-off timing counts the port budgets from a mean register arrival. On run r28's final
+database it read 2.889 ns for ``clk`` and 0.853 ns for ``pclk`` at the slow corner and 1.291 and
 0.375 ns at the fast corner, the clock report's means. Before commit d44bfb0 the clock report extracted
 with the platform's ``rcx_patterns.rules`` in the session that reported, which read far less wire
 capacitance. On r11's final database the old extraction read a mean ``clk`` arrival of 2.799 ns
@@ -309,7 +316,7 @@ Scan
 
 The block has eight scan chains, stitched in the netlist after placement. Chain i runs from
 ``scan_in[i]`` to ``scan_out[i]``, and no chain mixes ``clk`` and ``pclk`` flops. The lengths are
-those of the final netlist of run r27 (read from its scan chain report):
+those of the final netlist of run r28 (read from its scan chain report):
 
 =====  ===============  ================  ========  =======
 Chain  Scan in          Scan out          Clock     Flops
@@ -333,7 +340,7 @@ pins.
 * ``scan_en`` selects shift and opens every clock gate.
 * In shift the tester drives ``clk`` and ``pclk`` from one 25 MHz clock, so all eight chains shift
   together. A full load takes one cycle per flop of the longest chain, which is 47.1 us at 25 MHz
-  in run r27.
+  in run r28.
 * ``rst_n`` and ``presetn`` must be held high during shift.
 * A capture cycle must pulse only one of the two clocks. The shift timing drops the hold checks at
   the flops that the settings and status handshakes reach from the other clock, which is safe only
@@ -347,7 +354,7 @@ Power
 
 The block's supply pins are its vertical TopMetal1 straps, ``VDD`` and ``VSS``. The block's own grid
 uses the Metal1 rails, horizontal Metal5 straps and these TopMetal1 straps. The straps as placed in
-run r27 (read from its final database):
+run r28 (read from its final database):
 
 =======  =========  =======  ======================  =========  ======  ==================
 Net      Layer      Width    First strap center (x)  Pitch      Straps  Extent (y)
@@ -360,7 +367,7 @@ Each ``VDD`` strap runs 2.2 um east of a ``VSS`` strap, so the pairs repeat ever
 block.
 
 TopMetal2 belongs to the chip, and nothing of the block is on it (``make check-tm2`` finds no
-TopMetal2 shape in the GDS of run r27). Over the block the chip must keep 5 um between two
+TopMetal2 shape in the GDS of run r28). Over the block the chip must keep 5 um between two
 TopMetal2 lines where one of them is wider than 5 um and they run side by side for more than 50 um,
 in power straps and rings too. This is the kit's wide-metal spacing rule TM2.bR. The kit's KLayout
 deck checks it as a recommended rule, so a precheck run or a run with ``--no_recommended`` skips it.
@@ -378,7 +385,7 @@ the block's 3%. A coarser TopMetal2 pitch over the block makes the block's figur
 Power and IR drop
 -----------------
 
-The power comes from the sign-off of the final layout of run r27 (the sign-off run of its
+The power comes from the sign-off of the final layout of run r28 (the sign-off run of its
 ``make signoff``),
 with the switching activity of the testbench run ``workload``. That run keeps the level stream
 valid and the LLR stream ready for 61 us, with ``clk`` at 115 MHz and ``pclk`` at 50 MHz. Power is given at the typical corner
@@ -386,18 +393,18 @@ valid and the LLR stream ready for 61 us, with ``clk`` at 115 MHz and ``pclk`` a
 is split two ways, by kind and by group of cells, and each split adds up to the total.
 
 ======================================  ================
-Figure                                  Run r27
+Figure                                  Run r28
 ======================================  ================
-total power                             99.94 mW
-internal                                61.43 mW
-switching                               38.49 mW
+total power                             100.23 mW
+internal                                61.61 mW
+switching                               38.59 mW
 leakage                                 0.03 mW
-clock network                           27.46 mW
+clock network                           27.65 mW
 registers                               24.19 mW
-combinational logic                     38.03 mW
-SRAM macros                             10.26 mW
-static IR drop, ``VDD``                 0.30% (3.57 mV)
-static IR drop, ``VSS``                 0.28% (3.31 mV)
+combinational logic                     38.12 mW
+SRAM macros                             10.27 mW
+static IR drop, ``VDD``                 0.30% (3.62 mV)
+static IR drop, ``VSS``                 0.29% (3.44 mV)
 ======================================  ================
 
 

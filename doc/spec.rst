@@ -643,7 +643,7 @@ loop register that no such buffer drives is sized to fit, or else its registers 
 net.
 
 The banks keep a deliberate delay from three delay cells after each bank's gate, which clocks their
-registers 0.706 ns after the rest of the loop at the slow corner on the final layout of run r27
+registers 0.661 ns after the rest of the loop at the slow corner on the final layout of run r28
 (the clock report's offset below). The paths from the sorter into the banks have S2's logic and the
 bank's write selection, and at the tree stage of run r21 they met setup by only 0.09 ns with the
 delay in place.
@@ -663,8 +663,9 @@ slow arrival less that of the other loop registers) and taken off the pairs that
 remainder, signed, is held to 0.3 ns. The ECO's talk step judges those pairs the same way, while
 the tree stage, where the delay is still being set, leaves them out. The tree stage reaches 0.281 ns over
 the loop's registers (run r22), most of it inside the gates' own trees, and the ECO's window and
-its second pass's trim take them to 0.127 ns on the final layout of run r27, inside the limit. No
-pair there is over 0.3 ns (the widest 0.281 ns), the bank pairs included.
+its second pass's trim take them to 0.112 ns on the final layout of run r28, inside the limit. No
+pair there is over 0.3 ns (the widest 0.293 ns, a pair across the banks once their offset is taken
+off), the bank pairs included.
 
 
 Resets

@@ -3,7 +3,7 @@ Runs
 
 Each row is one run that decided something. Slack is setup at the slow corner in ``func`` with ideal
 clocks unless the row says otherwise. Overflow and DRC come from global and detailed routing, and
-from the kit's deck where the row says so. ``signoff.csv`` holds the main figures of r27 as
+from the kit's deck where the row says so. ``signoff.csv`` holds the main figures of r28 as
 ``signoff run --record`` wrote them in its ``make signoff``, for the command's ``record`` check.
 
 .. list-table::
@@ -363,3 +363,17 @@ from the kit's deck where the row says so. ``signoff.csv`` holds the main figure
      - every route 0; DRC 0 markers, LVS 11 of 11; clock report passes (loop skew 0.127 ns, no
        capture pin over the talking-skew limit, banks' offset 0.706 ns); ``SIGNOFF PASS``
      - 112,505 logic cells; 49.9% at stitching, 53.2% final
+   * - `r28 <r28_release_1_4.rst>`_
+     - 2eef31f to the tree stage, then 8883482 (5ff193f for the own checks), from an empty build
+       folder (release 1.4)
+     - ``make signoff`` (8 threads), then ``make check-handoff-sdc``, ``make pin-tables`` and
+       ``signoff run --release``
+     - +0.022 (sign-off); global route -0.660 (TNS -178.2); the ECO's three passes -0.275, +0.021,
+       +0.022 on its own extraction
+     - 0
+     - +0.031 (sign-off)
+     - 0
+     - every route 0; DRC 0 markers, LVS 11 of 11; clock report passes (loop skew 0.112 ns, banks'
+       offset 0.661 ns); strict antenna check on the GDS passes, two gates standing at 200.1;
+       757 diodes beside the SRAMs, 83 nets with more than one; ``SIGNOFF PASS``
+     - 112,505 logic cells; 49.9% at stitching, 53.3% final

@@ -573,3 +573,61 @@ four passes.
 From the global routes to sign-off the loop gains 2.38 ns (r24: 2.21 ns). At sign-off the worst
 S1 path does not start at an E2 register, so the E2 to S1 row is given apart. On the final
 layout the loop's registers lie within 0.127 ns of clock arrival (``runs/r27_release_1_3.rst``).
+
+Release run r28
+---------------
+
+The databases of run r28 (release 1.4), read with ``scripts/stage_table.tcl`` of commit 5ff193f
+(``make stage-table`` at 2 threads in r28's build after its ``make signoff``). Up to the tree stage
+r28 repeats r27's databases, so those columns are r27's. From the global route on, the layout
+carries the diodes beside the SRAMs. The sign-off column follows the ECO's loop window, its second
+pass's trim and three passes.
+
+.. list-table:: Worst slack (ns), failing endpoints in parentheses
+   :header-rows: 1
+
+   * - stage
+     - placement, ideal clocks
+     - tree stage
+     - global route
+     - sign-off
+   * - E1
+     - -0.317 (7)
+     - -0.275 (8)
+     - -0.477 (55)
+     - 0.022 (0)
+   * - E2
+     - -0.250 (30)
+     - -0.264 (148)
+     - -0.660 (543)
+     - 0.053 (0)
+   * - S1, every path
+     - -0.787 (116)
+     - -0.273 (87)
+     - -0.472 (196)
+     - 0.022 (0)
+   * - S1, from E2 (two cycles)
+     - -0.787
+     - -0.273
+     - -0.472
+     - 0.022
+   * - S2
+     - -0.344 (3)
+     - -0.190 (19)
+     - -0.330 (12)
+     - 0.033 (0)
+   * - loop sum (E1, E2, E2 to S1, S2)
+     - -1.698
+     - -1.002
+     - -1.939
+     - 0.129
+   * - survivor banks' input
+     - -0.537 (154)
+     - 0.025 (0)
+     - -0.262 (10)
+     - 0.044 (0)
+
+From the global routes to sign-off the loop gains 2.07 ns (r27: 2.38 ns). At sign-off the worst
+paths of E1 and of S1, the latter from an E2 register, share the block's worst setup slack. On the
+final layout the loop's registers lie within 0.112 ns of clock arrival
+(``runs/r28_release_1_4.rst``).

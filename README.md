@@ -7,66 +7,66 @@ survivors, and sends five max-log LLRs per symbol to the channel decoder. It als
 front end's 128-bit sample bus across the block in exactly two cycles. The block is hardened flat in
 IHP SG13G2 at 115 MHz with eight SRAM macros.
 
-![Final layout of run r27](runs/r27_routed_layout.png)
+![Final layout of run r28](runs/r28_routed_layout.png)
 
-**Release 1.3 is signed off.** It is the block as run r27 built it: `make antenna THREADS=8` in a
-fresh clone of commit ca496b5 with an empty build folder, then, in the same build, `make signoff
-THREADS=8 SIGNOFF_FLAGS=--record` at commit 3a9da48, which changed no input of a stage up to the
-antenna stage (`runs/r27_release_1_3.rst`). The sign-off run ends `SIGNOFF PASS greenshank_eq: 28
+**Release 1.4 is signed off.** It is the block as run r28 built it: `make cts THREADS=8` in a fresh
+clone of commit 2eef31f with an empty build folder, then, in the same build, `make signoff THREADS=8
+SIGNOFF_FLAGS=--record` at commit 8883482, whose own checks ran at commit 5ff193f with the same
+stage inputs (`runs/r28_release_1_4.rst`). The sign-off run ends `SIGNOFF PASS greenshank_eq: 28
 passed; not applicable: lock, frozen, rebuilt, levels, faults, record`, every own check passes,
-`signoff/pending` is empty, and `signoff run --release` on the release commit (8576840, in r27's
-build) ends in `SIGNOFF PASS greenshank_eq: 29 passed` too. Setup is met with 0.023 ns at the slow corner and hold with 0.031 ns at the fast corner.
-The level loop's registers, the banks apart, spread over 0.127 ns of clock arrival (the
-specification's limit is 0.15 ns), and no capture pin sees more than 0.3 ns of skew from a register
-that talks to it, with pairs across the survivor banks judged less the banks' measured offset of
-0.706 ns. The release commit and tag are given under Release below.
+the strict antenna check on the GDS among them, and `signoff/pending` is empty. Setup is met with
+0.022 ns at the slow corner and hold with 0.031 ns at the fast corner. The level loop's registers,
+the banks apart, spread over 0.112 ns of clock arrival (the specification's limit is 0.15 ns), and
+no capture pin sees more than 0.3 ns of skew from a register that talks to it, with pairs across
+the survivor banks judged less the banks' measured offset of 0.661 ns. The release commit and tag
+are given under Release below.
 
-Release 1.3 mends the settings and status handshakes, whose receivers copied a request that had
-waited through their own reset, so that a CONFIG write made while the core was held in reset, or a
-STATUS change during a long APB reset, could be lost for a while (commit 20ae7d5). The RTL's
-assertions now rest from the first scan shift edge to the next reset, in capture cycles too
-(commits 6575a59 and ca496b5, outside the netlist). The floorplan check holds the core to 2257 um
-and the clock report judges pairs across the banks on the measured offset, signed. The ECO's second
-pass trims the loop's delay buffers on the first pass's routes (commit 3a9da48). Runs r25 and r26
-signed off on the way but failed the clock report (`runs/r25_full_run_handshake_mend.rst`,
-`runs/r26_eco_window_at_extraction.rst`).
+Release 1.4 mends the antennas that release 1.3's GDS broke at the SRAMs: the LLR buffer's
+`B_ADDR[4]` gathered a cumulative Metal4 ratio of 275 against the kit's 200, counting the SRAM's
+own wire and gates, which the flow's antenna checker does not see. The flow now places a diode
+beside every SRAM input pin that has no diode or driver within 40 um and beside every gate that an
+SRAM output drives (757 in r28's layout), and `make check-antenna-gds` runs the kit's antenna deck
+in a stricter form on the final GDS (commits 8883482 and 5ff193f). On r28's GDS it passes, with the
+two inputs of one LLR output cell standing at 200.1 (a ratio up to 220 stands in that check, listed).
+The RTL is release 1.3's.
 
 ## Targets and results
 
-Figures come from run r27, release 1.3's `make signoff` (commit 3a9da48, stages up to the antenna
-stage from commit ca496b5 with the same inputs), unless the row names another run. Records are in
-`runs/`.
+Figures come from run r28, release 1.4's `make signoff` (commit 8883482, own checks at commit
+5ff193f, stages up to the tree from commit 2eef31f with the same inputs), unless the row names
+another run. Records are in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput, cycles per burst | at most 400 | 360 | r27 (`goals`, bench `workload`) |
-| bench runs | all pass | 16 of 16 on the RTL | r27 (`bench`) |
-| coverage, lines and branches | 90% each | 100% and 100% | r27 (`coverage`) |
-| mutants caught | 85% of 30, 70% of 20 control | 28 of 30 (93.3%), 19 of 20 (95%) | r27 (`mutants`) |
-| synthesized cells | planned 110,000, at most 165,000 | 112,505 logic cells as the command counts them, buffers and ties aside (122,443 with them) | r27 (`size`) |
-| setup at slow corner, placed with ideal clocks | within 5% of 8.695 ns (-0.43 ns) | **-0.787 ns** in the loop (E2 to S1), the loop's four stages -1.698 ns together, the banks' input -0.537 ns | r27 (`make stage-table` on the placed database) |
-| setup at slow corner, after the tree (max RC) | | -0.275 ns (TNS -25.9 ns) | r27 (flow) |
-| setup at slow corner, global routes after repair (max RC) | | -0.680 ns (TNS -171.0 ns) | r27 (flow) |
-| setup at slow corner, routed, extracted | 0 | met: +0.023 ns (sorter to the banks behind S2) | r27 (`slack`) |
-| level loop, four stages together at sign-off | 0 or more | met: +0.275 ns (E1 +0.032, E2 +0.047, E2 to S1 +0.164, S2 +0.032); the banks' input behind S2 +0.023 ns | r27 (`make stage-table`) |
-| hold, every corner and mode | 0 | met: +0.031 ns worst | r27 (`slack`) |
-| clock insertion and skew, `clk` registers, slow / fast | skew about 0.15 ns aimed at | mean 2.918 / 1.309 ns, spread 1.006 / 0.408 ns (the survivor banks' offset of 0.706 ns at slow is part of it by design) | r27 (clock report and `clocks`) |
-| level loop registers, clock spread at slow, the banks apart | at most 0.15 ns (specification, "Clock tree"; own clock report) | met: 0.127 ns (r26: 0.164 ns) | r27 (clock report) |
-| registers that talk, clock skew at slow, less the banks' offset across the banks | at most 0.3 ns (own clock report) | met: no capture pin over, widest 0.281 ns | r27 (clock report) |
-| clock-pin slew at typical | at most 150 ps | 62.6 ps, at the history register `e1_history[130]` | r27 (`clocks`) |
-| slew and capacitance | the libraries' limits | no pin over; worst slew at slow 0.535 ns against 0.595 ns, worst load of a macro output 55.5 fF against 64 fF at typical | r27 (`electrical`) |
-| global-route overflow | none | 0 gcells | r27 |
-| routing | no violation | 0 | r27 (`routing`) |
-| antennas | none | 0 nets | r27 (`antenna`) |
-| LVS | clean | 11 of 11 items pass | r27 (`lvs`) |
-| DRC | clean | the kit's main deck finds nothing | r27 (`drc`) |
-| utilization (cells and macros over the core) | 52% at placement | 49.9% at scan stitching (the floorplan check allows three points under); 53.2% on the final layout | r27 (floorplan check, `placement`) |
-| core width | at least 2257 um (specification, "Main sizes") | 2839.7 um | r27 (floorplan check) |
-| die, 3:2 | at most 2850 x 1900 um | 2850 x 1900 um (5.415 mm2) | r27 (`goals`) |
-| scan chains | eight, by domain | 6 x 1177 and 1 x 1178 on `clk`, 1 x 76 on `pclk`; shift simulation passes | r27 (own checks) |
-| static IR drop | at most 3% per rail | 0.30% (3.57 mV) `VDD`, 0.28% (3.31 mV) `VSS`, at 99.94 mW | r27 (`ir`, `power`) |
-| Liberty models against the block | within 20 ps | 10.8 ps worst (slow), 6.3 ps (fast) | r27 (`make check-liberty`) |
-| hand-off SDC against the block's own SDC | within 1 ps | 0.04 ps worst over both modes and corners | r27 (`make check-handoff-sdc`) |
+| throughput, cycles per burst | at most 400 | 360 | r28 (`goals`, bench `workload`) |
+| bench runs | all pass | 16 of 16 on the RTL | r28 (`bench`) |
+| coverage, lines and branches | 90% each | 100% and 100% | r28 (`coverage`) |
+| mutants caught | 85% of 30, 70% of 20 control | 28 of 30 (93.3%), 19 of 20 (95%) | r28 (`mutants`) |
+| synthesized cells | planned 110,000, at most 165,000 | 112,505 logic cells as the command counts them, buffers and ties aside (122,443 with them) | r28 (`size`) |
+| setup at slow corner, placed with ideal clocks | within 5% of 8.695 ns (-0.43 ns) | **-0.787 ns** in the loop (E2 to S1), the loop's four stages -1.698 ns together, the banks' input -0.537 ns | r27 (`make stage-table` on the placed database; r28 repeats r27 up to the tree) |
+| setup at slow corner, after the tree (max RC) | | -0.275 ns (TNS -25.9 ns) | r28 (flow) |
+| setup at slow corner, global routes after repair (max RC) | | -0.660 ns (TNS -178.2 ns) | r28 (flow) |
+| setup at slow corner, routed, extracted | 0 | met: +0.022 ns (lane 3's `magnitude[83]`, E2, into the sorter's `no_greater[110]`, S1) | r28 (`slack`) |
+| level loop, four stages together at sign-off | 0 or more | met: +0.129 ns (E1 +0.022, E2 +0.053, E2 to S1 +0.022, S2 +0.033); the banks' input behind S2 +0.044 ns | r28 (`make stage-table`) |
+| hold, every corner and mode | 0 | met: +0.031 ns worst | r28 (`slack`) |
+| clock insertion and skew, `clk` registers, slow / fast | skew about 0.15 ns aimed at | mean 2.889 / 1.291 ns, spread 0.996 / 0.395 ns (the survivor banks' offset of 0.661 ns at slow is part of it by design) | r28 (clock report and `clocks`) |
+| level loop registers, clock spread at slow, the banks apart | at most 0.15 ns (specification, "Clock tree"; own clock report) | met: 0.112 ns (r27: 0.127 ns) | r28 (clock report) |
+| registers that talk, clock skew at slow, less the banks' offset across the banks | at most 0.3 ns (own clock report) | met: no capture pin over, widest 0.293 ns | r28 (clock report) |
+| clock-pin slew at typical | at most 150 ps | 67.4 ps, at lane 4's `error_re[17]` | r28 (`clocks`) |
+| slew and capacitance | the libraries' limits | no pin over; worst slew at slow 0.520 ns against 0.595 ns, worst load of a macro output 58.5 fF against 64 fF at slow | r28 (`electrical`) |
+| global-route overflow | none | 0 gcells | r28 |
+| routing | no violation | 0 | r28 (`routing`) |
+| antennas, flow's checker on the SRAMs' abstracts | none | 0 nets | r28 (`antenna`) |
+| antennas in the GDS, the kit's deck in the strict form (SRAMs' gates and wires included) | cumulative metal ratio at most 200 (the kit's rules); up to 220 stands, listed | met with 2 gates standing: the two inputs of `u_llr_output/_0600_` at 200.1 on Metal4; no gate over 220 or another rule | r28 (`make check-antenna-gds`) |
+| LVS | clean | 11 of 11 items pass | r28 (`lvs`) |
+| DRC | clean | the kit's main deck finds nothing | r28 (`drc`) |
+| utilization (cells and macros over the core) | 52% at placement | 49.9% at scan stitching (the floorplan check allows three points under); 53.3% on the final layout | r28 (floorplan check, `placement`) |
+| core width | at least 2257 um (specification, "Main sizes") | 2839.7 um | r28 (floorplan check) |
+| die, 3:2 | at most 2850 x 1900 um | 2850 x 1900 um (5.415 mm2) | r28 (`goals`) |
+| scan chains | eight, by domain | 6 x 1177 and 1 x 1178 on `clk`, 1 x 76 on `pclk`; shift simulation passes | r28 (own checks) |
+| static IR drop | at most 3% per rail | 0.30% (3.62 mV) `VDD`, 0.29% (3.44 mV) `VSS`, at 100.23 mW | r28 (`ir`, `power`) |
+| Liberty models against the block | within 20 ps | 10.8 ps worst (slow), 5.7 ps (fast) | r28 (`make check-liberty`) |
+| hand-off SDC against the block's own SDC | within 1 ps | 0.04 ps worst over both modes and corners | r28 (`make check-handoff-sdc`) |
 
 DRC runs the kit's main rules, as a release of this size does (`extra_rules = false` in the
 sign-off configuration); the extra rules were not run on this layout.
@@ -81,7 +81,7 @@ Closed:
   (commits 6575a59 and ca496b5). On this RTL the bench passes all 16 runs on the locked vectors,
   coverage is 100% of lines and branches, and the bench catches 28 of 30 drawn mutants and 19 of 20
   in control logic. The gate-level runs, equivalence, RTL match, structure and crossings pass on
-  r27's netlists (all in r27's sign-off run).
+  r28's netlists (all in r28's sign-off run). Release 1.4 did not change the RTL.
 - The interface's meeting requests and the reset cases each have a directed scenario or a check in
   the bench. The handshake cases have tests that failed on the RTL before commit 20ae7d5 and pass
   on it: in `reset_core`, CONFIG written while the core is held in reset (the boot order), written
@@ -96,37 +96,54 @@ Closed:
 - The outline, 2850 x 1900 um, and the pin order, written once and read by the floorplan.
 - Eight scan chains stitched by location, port buffers on every data, reset and scan port, and a
   shift simulation through each chain.
-- Sign-off: release 1.3's layout (r27) ends `SIGNOFF PASS` in `make signoff` and in
-  `signoff run --release`, with setup and hold met at every corner and mode, no pin over a slew,
-  load or fanout limit, no clock pin over its slew limit, no routing violation, antenna, DRC or LVS
-  fault, and the IR drop and power within their limits. `signoff/pending` is empty.
-- The level loop's clock: its registers, the banks apart, within 0.127 ns of each other at the
+- Sign-off: release 1.4's layout (r28) ends `SIGNOFF PASS` in `make signoff`, with setup and hold
+  met at every corner and mode, no pin over a slew, load or fanout limit, no clock pin over its
+  slew limit, no routing violation, antenna, DRC or LVS fault, and the IR drop and power within
+  their limits. `signoff/pending` is empty. `signoff run --release` on the release commit is given
+  under Release.
+- Antennas in the GDS: a diode beside every SRAM input pin that has no diode or driver within
+  40 um and beside every gate that an SRAM output drives, placed before global routing, after the
+  timing repair on the global routes and in each ECO pass. The kit's antenna deck in the strict form
+  passes on r28's GDS, with the SRAMs' own gates and wires counted (`make check-antenna-gds`); it
+  failed on r28's GDS before the antenna stage (24 gates over 220, the worst 401.5).
+- The level loop's clock: its registers, the banks apart, within 0.112 ns of each other at the
   slow corner, and no pair of registers that talk more than 0.3 ns apart, pairs across the banks
-  taken less the banks' measured offset of 0.706 ns, signed (own clock report, r27).
+  taken less the banks' measured offset of 0.661 ns, signed (own clock report, r28).
 - Hand-off views (`make handoff`): GDS, LEF abstract, netlist, SPEF, Liberty models at the slow and
-  fast corners and the chip's SDC of each mode, built in r09, r12, r17, r20, r22, r24 and r27.
+  fast corners and the chip's SDC of each mode, built in r09, r12, r17, r20, r22, r24, r27 and r28.
 - Own checks that the sign-off command does not make: proofs (SBY) that every tree register holds in
   the cycle after a stall, that the S1 registers never load in the cycle after the E2 registers, and
   that the pass-through delays by exactly two cycles, a four-state
   Icarus run in which no control output is unknown after reset, no shapes on TopMetal2, the IR
   sources at the chip's TopMetal2 crossings, the clock figures, the layout's pins against the pin
-  order file, the Liberty models against the block's own port timing, and the hand-off SDC against
-  the block's own SDC.
+  order file, the Liberty models against the block's own port timing, the hand-off SDC against
+  the block's own SDC, and the kit's antenna deck in the strict form on the GDS.
 
-Open (release 1.3, run r27; none of them is an item of the sign-off command, and
+Open (release 1.4, run r28; none of them is an item of the sign-off command, and
 `signoff/pending` is empty):
-- The setup margin is small: +0.023 ns at the slow corner after the ECO's fourth pass, which gained
-  nothing; the worst path is still the sorter's `child_largest` into a bank's `bank_path` (r27).
+- Two gates stand over the kit's antenna limit in the strict check: the inputs of
+  `u_llr_output/_0600_` (`sg13g2_nor2b_2`) at a cumulative Metal4 ratio of 200.1 against 200, on a
+  net of standard cells only. The check lets a ratio up to 220 stand and lists it; the kit's own
+  deck passes it.
+- The diodes beside the SRAMs are placed again in every ECO pass for each pin or gate whose diode
+  legalization took further than 40 um, where the rows beside an SRAM are full: r28's layout has
+  757 such diodes, and 83 nets carry more than one (up to six). On r28's final database 35 pins
+  and gates have no diode within 40 um (the nearest 40.3 to 72.1 um away for the 32 pins).
+- The strict antenna check takes about half an hour on the block, so CI runs it on its three test
+  layouts only; `make signoff` runs it on the block.
+- The setup margin is small: +0.022 ns at the slow corner after the ECO's third pass, which gained
+  0.001 ns; the worst paths are E1's and S1's, the latter from lane 3's `magnitude[83]` into the
+  sorter's `no_greater[110]` (r28).
 - The ECO moves a leaf buffer that it keeps for the slew towards its driver, judged on a placement
   estimate, and does not check the routed slew, so another layout could put such a pin over the
-  limit. In r27 the worst clock-pin slew is 62.6 ps at typical against 150 ps.
+  limit. In r28 the worst clock-pin slew is 67.4 ps at typical against 150 ps.
 - The placed design reads 49.9% utilization at the fixed 2850 x 1900 um outline, 2.1 points under
   the 52% target (the floorplan check allows three under and one over).
 - The ECO's second pass places the registers of a delay buffer that it passes from the buffer's
   input arrival and their own wire, without an estimate of the moved pins (OpenROAD's
   `estimate_parasitic_net` stopped that session with a segmentation fault). Only the third pass's
-  extraction reads them. In r27 it passed one buffer and its two registers came out inside the
-  window.
+  extraction reads them. In r28 it passed one buffer, whose registers it placed at about 3.040 ns,
+  inside the window of 2.984 to 3.104 ns.
 - The bench's capture cycles check only that no assertion fires and that the block works after the
   reset that follows. They do not check `scan_out` or any captured value, and they ran at
   `LIST_SIZE` = 6 only. In the first round the captures follow a 300-cycle shift that has carried
@@ -135,7 +152,7 @@ Open (release 1.3, run r27; none of them is an item of the sign-off command, and
   the bench. It checks the settings of the first burst after the reset, word for word.
 - The placement of the pass-through registers at the mouths of row N2's gaps is done by the
   placement stage and is not read back by a check.
-- Three drawn mutants survive the bench (r27's mutants run, the same three as r24's; the
+- Three drawn mutants survive the bench (r28's mutants run, the same three as r27's; the
   check passes its bars, so they have no pending row). The tests that would catch two of them are not yet in the bench.
   - `eq_level_reader.sv` line 55, `threshold_minus4[0]` stuck at 0: equivalent at every port. The
     value is minus four times the diagonal, so its two low bits are always 0. The sign-off
@@ -166,9 +183,10 @@ It runs `make model` (model tests and the vectors held to the model), `make ci-f
 sign-off command's lock, design, bench, coverage and mutants checks), `make stitch` (ORFS synthesis,
 then the Tcl stages floorplan, scan, power grid, placement and scan stitching), `make ci-early` (the
 sign-off command's early run on the stitched database), `make check-floorplan`, `make check-pin-order`
-on the stitched database, `make scan-sim`, `make formal` (the short proofs) and `make xcheck`. The
-flow and the checks on its database form one lane, and the model and function checks and the proofs
-and four-state run go in two lanes beside it. Each step writes its log to `build/ci/`. The run ends
+on the stitched database, `make scan-sim`, `make formal` (the short proofs), `make xcheck` and `make
+check-antenna-gds-case` (the strict antenna check on its three test layouts). The flow and the checks
+on its database form one lane, and the model and function checks and the proofs, four-state run and
+antenna test layouts go in two lanes beside it. Each step writes its log to `build/ci/`. The run ends
 with a summary of every step and the last lines of each failed step's log, prints
 `N passed, M failed` and exits non-zero on any failure. A run on a clean clone of commit 8576840
 (release 1.3) took 14.6 minutes on 15 cores (9 passed, 0 failed), with the flow lane the longest,
@@ -176,17 +194,20 @@ while `signoff run --release` ran beside it.
 
 `make signoff` builds everything from the sources to GDS (stages `cts`, `groute`, `route`,
 `antenna`, `eco` and `finish` after `stitch`), then runs the own checks (floorplan and scan targets,
-pin order, scan shift, clock figures, TopMetal2, proofs, four-state run, and the Liberty models
-against the block, which builds the hand-off views), writes the IR sources from the final grid and runs
+pin order, scan shift, clock figures, TopMetal2, the strict antenna check on the GDS, proofs,
+four-state run, and the Liberty models against the block, which builds the hand-off views), writes the IR sources from the final grid and runs
 `signoff run signoff/greenshank_eq.toml` in full (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`
 from that run). Each stage saves a database in `build/flow/`, and
 a stage is redone when the content of its inputs changes. `THREADS` (default 8) is pinned in every
-stage so runs repeat exactly (r17 repeated r15 to the last digit, r20 repeated r18's stages from the tree to the ECO, r24 repeated r22's up to the antenna stage, and r27 repeated r25's up to the antenna stage and
-r26's copy of the ECO's first pass). It is part of every stage's
+stage so runs repeat exactly (r17 repeated r15 to the last digit, r20 repeated r18's stages from the tree to the ECO, r24 repeated r22's up to the antenna stage, r27 repeated r25's up to the antenna stage and
+r26's copy of the ECO's first pass, and r28 repeated r27's up to the tree stage). It is part of every stage's
 stamp, so any target that depends on a database, `make pin-tables` too, redoes every stage when it
 is run in a build with another `THREADS`.
 
-Checks that are seen to fail on a bad input: `make formal-mutants` (each proof on a mutated copy of
+Checks that are seen to fail on a bad input: `make check-antenna-gds-case` (a gate whose Metal4
+plate meets its driver only through Metal5: 284.9 against 200, which the kit's own antenna deck
+passes; a smaller plate at 208.7 stands), `make check-antenna-gds` on run r28's routed GDS before
+its antenna stage (24 gates over 220, the worst 401.5 on Metal4), `make formal-mutants` (each proof on a mutated copy of
 the RTL), `make xcheck-mutant` (a control register without its reset) `make check-pin-order-swap`
 (two pins exchanged in a copy of the pin order file), `make check-liberty` (the slow model given at
 the fast corner) and `make check-handoff-sdc` (a copy of the `func` SDC at the slow corner with
@@ -206,14 +227,26 @@ and `make check-handoff-sdc` holds each hand-off SDC to the block's own SDC of i
 signal port's setup and hold slack on the flat routed block within 1 ps).
 `make unit-picture` draws the placement with each unit in a colour of its own.
 
+`make check-antenna-gds` runs the kit's antenna deck on the final GDS in a stricter form, which it
+writes at run time into `build/antenna_gds/`: a diode or driver protects a gate only from the metal
+layer on which it joins the gate's wires, and every gate is judged by the limits for gates without
+a diode (200 for the cumulative metal ratio). It sees the gates and wires inside the SRAMs, which
+the flow's antenna checker, reading the SRAMs' abstracts, does not, and the nets whose driver joins
+only through a higher metal, which the kit's deck passes. A cumulative metal ratio over 200 and up
+to 220 may stand in this strict form: the check lists such a gate as standing and fails on any gate
+above 220 or over another of the deck's rules, on a deck run that did not end, on a missing rule
+in its report and on a kit deck that no longer takes the edits. It takes about half an hour on the
+block and runs again only when the GDS or the deck changes. `ANTENNA_GDS`, `ANTENNA_DEF` and
+`ANTENNA_DIR` point it at another layout.
+
 ## Tools
 
 - `signoff` (1.6d), the installed sign-off command. Only its `SIGNOFF PASS` counts as signed off.
 - OpenROAD-flow-scripts in `$FLOW_HOME` with the ihp-sg13g2 platform, OpenROAD and Yosys (with
   `read_slang`).
 - Verilator 5 for the bench (the sign-off command builds it) and the scan shift simulation, Icarus
-  Verilog 13 for the four-state run, SBY with Yices and ABC for the proofs, KLayout for the GDS and
-  the TopMetal2 check, Python 3.11 for the model.
+  Verilog 13 for the four-state run, SBY with Yices and ABC for the proofs, KLayout for the GDS, the
+  TopMetal2 check and the strict antenna check, Python 3.11 for the model.
 - The IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`, including its SRAM macros.
 
 ## Layout of the repository
@@ -226,12 +259,20 @@ signal port's setup and hold slack on the flat routed block within 1 ps).
 | `tests/cases/` | vectors written by the model |
 | `constraints/` | SDC for the `func` and `shift` modes, pin order |
 | `flow/` | ORFS synthesis settings and the Tcl stages |
-| `scripts/` | own checks: floorplan and scan targets, pin order, scan shift, clock figures, IR sources, TopMetal2; pin tables |
+| `scripts/` | own checks: floorplan and scan targets, pin order, scan shift, clock figures, IR sources, TopMetal2, strict antenna check and its test layouts; pin tables |
 | `signoff/` | sign-off configuration, the specification's limits, pending items |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table and records |
 
 ## Release
+
+Release 1.4 is the commit tagged `v1.4`: the flow, constraints, RTL, bench, sign-off configuration
+and empty pending list of commit 5ff193f, from which run r28's own checks and sign-off ran (its
+stages from commit 8883482, whose stage inputs are the same, and up to the tree from commit 2eef31f
+in the same build), with that run's records (`runs/signoff.csv` written by it), this README, the
+specification's clock-tree figures, the integration notes and their pin tables updated to r28. It
+has release 1.3's RTL in a new layout with diodes beside the SRAMs, and the strict antenna check
+on the GDS; it replaces release 1.3. The block is signed off at 1.4.
 
 Release 1.3 is commit 8576840 (tag `v1.3`): the flow, constraints, RTL, bench, sign-off
 configuration and empty pending list of commit 3a9da48, from which run r27's `make signoff` ran
