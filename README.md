@@ -14,7 +14,9 @@ clone of commit 2eef31f with an empty build folder, then, in the same build, `ma
 SIGNOFF_FLAGS=--record` at commit 8883482, whose own checks ran at commit 5ff193f with the same
 stage inputs (`runs/r28_release_1_4.rst`). The sign-off run ends `SIGNOFF PASS greenshank_eq: 28
 passed; not applicable: lock, frozen, rebuilt, levels, faults, record`, every own check passes,
-the strict antenna check on the GDS among them, and `signoff/pending` is empty. Setup is met with
+the strict antenna check on the GDS among them, `signoff/pending` is empty, and `signoff run
+--release` on the release commit (7434378, in r28's build) ends in `SIGNOFF PASS greenshank_eq: 29
+passed` too. Setup is met with
 0.022 ns at the slow corner and hold with 0.031 ns at the fast corner. The level loop's registers,
 the banks apart, spread over 0.112 ns of clock arrival (the specification's limit is 0.15 ns), and
 no capture pin sees more than 0.3 ns of skew from a register that talks to it, with pairs across
@@ -99,8 +101,8 @@ Closed:
 - Sign-off: release 1.4's layout (r28) ends `SIGNOFF PASS` in `make signoff`, with setup and hold
   met at every corner and mode, no pin over a slew, load or fanout limit, no clock pin over its
   slew limit, no routing violation, antenna, DRC or LVS fault, and the IR drop and power within
-  their limits. `signoff/pending` is empty. `signoff run --release` on the release commit is given
-  under Release.
+  their limits. `signoff/pending` is empty. `signoff run --release` on the release commit passes
+  too (29 items).
 - Antennas in the GDS: a diode beside every SRAM input pin that has no diode or driver within
   40 um and beside every gate that an SRAM output drives, placed before global routing, after the
   timing repair on the global routes and in each ECO pass. The kit's antenna deck in the strict form
@@ -188,9 +190,9 @@ check-antenna-gds-case` (the strict antenna check on its three test layouts). Th
 on its database form one lane, and the model and function checks and the proofs, four-state run and
 antenna test layouts go in two lanes beside it. Each step writes its log to `build/ci/`. The run ends
 with a summary of every step and the last lines of each failed step's log, prints
-`N passed, M failed` and exits non-zero on any failure. A run on a clean clone of commit 8576840
-(release 1.3) took 14.6 minutes on 15 cores (9 passed, 0 failed), with the flow lane the longest,
-while `signoff run --release` ran beside it.
+`N passed, M failed` and exits non-zero on any failure. A run on a clean clone of commit 7434378
+(release 1.4) took 20.5 minutes on 15 cores (10 passed, 0 failed), with the flow lane the longest,
+while an 8-thread run of the flow's routing stages ran beside it.
 
 `make signoff` builds everything from the sources to GDS (stages `cts`, `groute`, `route`,
 `antenna`, `eco` and `finish` after `stitch`), then runs the own checks (floorplan and scan targets,
@@ -266,7 +268,7 @@ block and runs again only when the GDS or the deck changes. `ANTENNA_GDS`, `ANTE
 
 ## Release
 
-Release 1.4 is the commit tagged `v1.4`: the flow, constraints, RTL, bench, sign-off configuration
+Release 1.4 is commit 7434378 (tag `v1.4`): the flow, constraints, RTL, bench, sign-off configuration
 and empty pending list of commit 5ff193f, from which run r28's own checks and sign-off ran (its
 stages from commit 8883482, whose stage inputs are the same, and up to the tree from commit 2eef31f
 in the same build), with that run's records (`runs/signoff.csv` written by it), this README, the
