@@ -377,3 +377,14 @@ from the kit's deck where the row says so. ``signoff.csv`` holds the main figure
        offset 0.661 ns); strict antenna check on the GDS passes, two gates standing at 200.1;
        757 diodes beside the SRAMs, 83 nets with more than one; ``SIGNOFF PASS``
      - 112,505 logic cells; 49.9% at stitching, 53.3% final
+   * - `r29 <r29_one_diode_per_pin.rst>`_
+     - 5ff193f with ``r29_one_diode_per_pin.patch``, on a copy of r28's build up to the tree stage
+     - ``make signoff`` (8 threads)
+     - +0.034 (sign-off); global route -0.660 (TNS -178.2), as r28
+     - 0
+     - +0.031 (sign-off)
+     - 0
+     - 624 diodes beside the SRAMs, none added after the ECO's second pass; strict antenna check on
+       the GDS finds nothing; clock report fails: one pair across the banks at -0.302 ns against
+       0.3 ns; ``SIGNOFF PASS`` from the command
+     - as r28

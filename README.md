@@ -130,7 +130,15 @@ Open (release 1.4, run r28; none of them is an item of the sign-off command, and
 - The diodes beside the SRAMs are placed again in every ECO pass for each pin or gate whose diode
   legalization took further than 40 um, where the rows beside an SRAM are full: r28's layout has
   757 such diodes, and 83 nets carry more than one (up to six). On r28's final database 35 pins
-  and gates have no diode within 40 um (the nearest 40.3 to 72.1 um away for the 32 pins).
+  and gates have no diode within 40 um (the nearest 40.3 to 72.1 um away for the 32 pins). Run
+  r29 tried one diode for each pin or gate (`runs/r29_one_diode_per_pin.rst`, with the change as a
+  patch): 624 diodes, none added after the ECO's second pass, and the strict check found nothing on
+  its GDS, but its layout failed the own clock report by 0.002 ns (below), so the change is not in
+  the flow.
+- The ECO's talk step judges the pairs across the survivor banks on the banks' offset at its own
+  last reading (0.699 ns in r28, 0.703 ns in r29), and the final layout reads less (0.661 and
+  0.664 ns). The widest such pair, the bank's `bank_metric[2]` into `s_metric[2]`, came out at
+  -0.293 ns in r28 against the 0.3 ns limit and at -0.302 ns in r29, which failed the clock report.
 - The strict antenna check takes about half an hour on the block, so CI runs it on its three test
   layouts only; `make signoff` runs it on the block.
 - The setup margin is small: +0.022 ns at the slow corner after the ECO's third pass, which gained
